@@ -1,0 +1,359 @@
+Local attribute store: specification
+====================================
+
+The local attribute store (LAS) keeps the outputs of one shader stage in
+SRAM until the next stage on the same core reads them. Each of the 48
+shader cores holds one copy. The block is built in ASAP7 for 1.06 GHz
+(943 ps at SS, 0.63 V, 100 C) as two levels: the partition ``las_part``,
+hardened once and placed four times, and the top ``las_top``, whose spine
+between the partitions holds the shared logic. What is seen at the ports
+and registers is specified in the interface manual (``doc/interface.rst``);
+this page gives the structure, pipelines, floorplan, clocking, power and
+budgets behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - unit
+     - contents
+   * - las_top
+     - write port
+     - west-end port register with the owner-table lookup on the pins, lane steering, credit counters
+   * - las_top
+     - read port
+     - request register, translation through the descriptor and page-table macros, four-way combine, combine and output registers at the east end
+   * - las_top
+     - handle allocator
+     - descriptor macro (64x28), page-table macro (256x32), owner table and descriptor-valid flags in flip-flops, free-page list, command engine
+   * - las_top
+     - launch scoreboard
+     - completion bits per handle, 16 pending consumer waves, release arbiter
+   * - las_top
+     - register port
+     - ``reg_clk`` side and the request and acknowledge crossing to the core clock, core-side registers
+   * - las_top
+     - test
+     - IEEE 1149.1 TAP, memory-test scheduler, March C- engines for the two top macros, clock muxes, reset synchronizers
+   * - las_part
+     - write path
+     - input registers, staging buffer (``STAGING_DEPTH`` entries of 256 bits), write rotator, per-bank arbitration, completion and credit return
+   * - las_part
+     - banks
+     - eight ``fakeram_256x64`` macros, each behind a wrapper with its memory-test multiplexer and clock gate
+   * - las_part
+     - read path
+     - read command register, bank addressing, read unrotator, output register
+   * - las_part
+     - memory test
+     - March C- engine with a comparator and a sticky fail flag per bank
+
+Every macro, clock gate, clock multiplexer and synchronizer is instantiated
+through a wrapper (``las_*_ram``, ``las_clock_gate``, ``las_clock_mux``,
+``las_sync``, ``las_reset_sync``).
+
+Write pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 18 66
+
+   * - stage
+     - edge
+     - where
+     - action
+   * - W1
+     - 1
+     - spine, west end
+     - port register with the page and hit found in the owner table; lane steering (4:1 per partition word)
+   * - W2
+     - 2
+     - partition
+     - beat written into a free staging entry, with its bank start and rows precomputed
+   * - W3
+     - 3
+     - partition
+     - each bank takes its oldest pending word, unless a read uses it; entries whose words are all written are freed
+   * - W4
+     - 4
+     - spine, west end
+     - freed entries return as credit to the top's counters
+
+The owner table (valid, handle, wave for each of the eight pages) is
+compared with ``wr_handle`` and ``wr_wave`` in the accepting cycle, so the
+write path never reads a macro and the first beat of a wave is as fast as
+the others. Partition ``p`` receives lanes ``r, r+4, r+8, r+12`` of a beat
+for word ``w``, with ``r = (p - w) mod 4``; its lane ``j`` is vertex
+``16 vg + r + 4 j`` and goes to bank ``(w div 4 + 4 vg + j + 4 ((p - w) mod 2)) mod 8``.
+
+Credits. A beat takes one entry in every partition at edge 1 and the entry
+can return at edge 4 at the earliest, so three beats are in flight per
+returned credit and four entries sustain one beat per cycle with no reads.
+The staging depth therefore only sets how many bank collisions with reads
+are absorbed. Entries drain oldest first per bank, so two writes of a word
+land in order. An entry that holds a last beat is kept until every older
+entry is gone, and its release raises the page's completion report, so a
+report covers every earlier beat of the wave.
+
+Staging depth. The plan allows 4 to 7 entries. The depth is chosen from the
+first synthesis to bring the partition nearest 24,000 cells; the choice and
+the counts are recorded in ``runs/``.
+
+Read pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 18 66
+
+   * - stage
+     - edge
+     - where
+     - action
+   * - R1
+     - 1
+     - spine, east end
+     - request register; descriptor-valid flag and owner check; the conflict flag, computed from the pins, drops ``rd_ready`` for the next cycle
+   * - R2
+     - 2
+     - spine, centre
+     - descriptor macro address (the handle)
+   * - R3
+     - 3
+     - spine, centre
+     - page-table macro address (descriptor base plus wave)
+   * - R4
+     - 4
+     - partition
+     - read command register; the page comes straight from the page-table macro
+   * - R5
+     - 5
+     - partition
+     - four banks read (two for a conflicting pair, the other two at edge 6)
+   * - R6
+     - 6
+     - partition
+     - unrotated 256-bit output register (edge 7 for a conflicting pair)
+   * - R7
+     - 7
+     - spine, east end
+     - combine register: each output word is a 4:1 select of the partitions
+   * - R8
+     - 8
+     - spine, east end
+     - output register driving ``rd_resp_*``
+
+Output word ``i`` of vertex ``A`` comes from partition ``(i + A) mod 4``:
+its low word for ``i < 4`` and its high word otherwise. The response's time
+and its zero flag travel in the top's own pipeline; a conflicting pair
+takes one more cycle from R5 onwards. The command engine takes the
+descriptor and page-table macros for one cycle each by holding ``rd_ready``
+low for one cycle.
+
+Read priority and starvation. A bank read has priority over a staged write.
+Reads that keep hitting the same banks (vertices 0 and 1 of group 0 every
+cycle use banks 0, 1, 4 and 5 in every partition, and every beat needs four
+consecutive banks) would starve the write port. When the write port has
+been held not ready for lack of credits for 8 cycles in a row, the read port
+holds ``rd_ready`` low for one cycle; the bubble reaches the banks four
+cycles later and every bank then takes its oldest staged word, so the
+oldest entry drains and returns its credit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 40
+
+   * - clock
+     - period
+     - modes
+     - reaches
+   * - ``core_clk``
+     - 943 ps
+     - func, bist
+     - every functional register and macro
+   * - ``reg_clk``
+     - 5 ns, asynchronous
+     - func, bist
+     - register-port side of the crossing
+   * - ``jtag_tck``
+     - 10 ns, asynchronous
+     - func, shift, bist
+     - TAP and its registers
+   * - ``scan_clk_phase0`` to ``3``
+     - 10 ns, edges 0, 2.5, 5.0, 7.5 ns
+     - shift
+     - phase 0: the top and partition 0; phase ``k``: partition ``k``
+
+In shift mode a clock multiplexer in front of each tree root selects the
+phase: one in each partition (``scan_clk``, which the top connects to
+``scan_clk_phase<k>``) and two in the top (its core and register domains,
+both on phase 0). Staggering the four partitions by 2.5 ns spreads the
+shift current, the method of the reference survey *Low-power techniques for
+BIST and design for testability*, section 1. The TAP is not scanned,
+because it holds the test mode while the chains shift.
+
+The core clock enters on the south edge at the channel between partitions 2
+and 3 and rises to the spine centre, where a balanced trunk feeds the four
+partitions' clock pins at their inner ends and the register banks at the
+west and east ends. The port registers at each end hang on one subtree each,
+so that they stay within 5% of the period (or 30 ps) of their mean arrival.
+The two top macros are clocked from the register tree.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` pass a two-flop synchronizer in their own
+domain and then act synchronously, because ASAP7 scan flip-flops have no
+asynchronous reset. The partitions receive a registered copy of the core
+reset. The TAP and its registers are built from DFFASRHQNx1 and reset
+asynchronously by ``jtag_trst_n``, so a power-up with ``jtag_tck`` stopped
+still leaves memory test deselected. Leaving memory test applies the core
+reset, and leaving shift applies the core and register-port resets, so the
+logic starts from a known state whatever the test left in it. The effects of
+each reset alone are listed in the interface manual.
+
+Test
+----
+
+Scan. Full scan with scan flip-flops (``SDFHx1``) swapped in after the
+floorplan and chains stitched by location after a first global placement.
+Each partition has 12 chains and the top 20, each of at most 250
+flip-flops, balanced within a level. A chain stays within one clock tree
+and phase; where one must cross, a DLLx1 lockup latch is placed at the
+crossing. The partition's chains have their own ports, wired straight to
+top ports, and scan outputs are gated with ``scan_mode``. SRAM chip enables
+are held off while ``scan_mode`` is 1, so shifting neither writes the macros
+nor draws their power. Every clock gate's test enable is ``scan_en``.
+
+Memory test. Each partition has a March C- engine for its eight banks and
+the top has two for its macros. The TAP's ``MBIST_CONTROL`` selects the mode
+and starts the scheduler, which by default runs partitions 0 and 1, then 2
+and 3 with the top macros, so at most 18 macros run together
+(``MBIST_STATUS`` gives a sticky fail bit per macro and a done bit). This
+is the scheduled memory test of the reference survey, section 1.
+
+Clock gates stand at bank level (each bank's macro clock) and at wave-slot
+level (the per-page owner entries and reports and the scoreboard entries).
+
+Floorplan
+---------
+
+The top is a rectangle with the partitions 2 x 2 around a horizontal spine
+that spans the die. Partition 0 is the north-west copy in R0, partition 1
+north-east in MY, partition 2 south-west in MX and partition 3 south-east in
+R180, so every partition's pins face the spine and its inner end faces the
+centre, where the two top macros and the allocator sit. The page-table macro
+stands upright against the spine's north edge and the descriptor macro
+against its south edge, so M4 stays free over most of the spine's height at
+the centre. The write port's pins are on the west end of the spine and the
+read port's on the east end, on M4 and M6. The register, test, clock and
+reset pins lie on the south edge at the channel between partitions 2 and 3.
+
+Partition. The eight banks stand in one row along the edge away from the
+spine as four mirrored pairs (MY and R0) whose pin edges face a channel of
+about 5 um for pin access and hold buffers. Four pairs of 16.72 um banks
+with 5 um channels and keep-outs need about 154 um, so the partition is
+about 160 um wide. The staging buffer, rotator and arbitration fill the band
+between the banks and the port edge; all pins are on M5 along that edge.
+Utilization (standard cells, taps, buffers and clock cells over the core
+area less the macros) is 54% after routing, and the height follows from the
+synthesized area.
+
+Spine. At its middle the spine carries 512 write bits to the east
+partitions, 512 read bits from the west ones and control, about 1,100
+horizontal wires on M2, M4 and M6. It is about 76 um high so that these
+fit beside the page-table macro, which blocks M1 to M4 over 42 um of its
+height. The channel between west and east partitions is 10 um (at most 12).
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - level
+     - layers
+     - plan
+   * - las_part
+     - M1, M2 rails; M5, M6 straps
+     - M6 straps are the block's supply pins; banks joined on M4 and M5
+   * - las_top
+     - M1, M2 rails and M5, M6 straps in the spine; M7, M8, M9 mesh
+     - M7 straps land on the partitions' M6 pins; M8 and M9 carry power only
+
+Bumps stand at a 50 um pitch over the whole die in columns that alternate
+VDD and VSS, centred on the die. Each bump is a pad of about 16 um, fed to
+the analysis as source points on the M9 straps of its rail beneath the pad.
+The limit is 3% at 1.25 times the heaviest load, and the drop is computed at
+the workload's own power, so the limit at the workload is 3% / 1.25 = 2.4%.
+Because the drops of the levels add, it is shared as 0.4% in the partition
+and 2.0% at the top. Banks count 3.0 mW each and the top macros 1.5 mW each.
+The heaviest functional load is both streams saturated with random data;
+the shift load is all four phases running with random fill.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - interface
+     - ports
+     - budget (in and out)
+     - modes
+   * - write port
+     - ``wr_*``
+     - 425 ps against ``core_clk``
+     - func, bist
+   * - read port
+     - ``rd_*``
+     - 613 ps against ``core_clk``
+     - func, bist
+   * - register port
+     - ``reg_*``
+     - 2.0 ns against ``reg_clk``
+     - func, bist
+   * - JTAG
+     - ``jtag_*``
+     - 4 ns against ``jtag_tck``
+     - every mode
+   * - scan
+     - ``scan_*`` and every other port
+     - 4 ns against the chain's phase (phase 0 for the top)
+     - shift
+
+Setup uncertainty is 28 ps on ``core_clk`` and ``reg_clk`` and 300 ps on
+the shift phases and ``jtag_tck``; hold uncertainty is 8 ps. OCV derates
+are 5% early and late on cells and nets, and 10% on the SRAMs, which have a
+typical view only. The read port leaves 943 - 613 = 330 ps inside the block
+on each side and the write port 518 ps, so every port path is registered
+next to its pins. Port drivers are BUFx2_ASAP7_75t_R and loads 10 fF.
+
+The partition's port budgets are derived from the top's paths in the
+constraints (``constraints/las_part_func.sdc``).
+
+Verification
+------------
+
+The reference model (``model/las_model.py``) and this specification come
+before the RTL. The ordering protocol (producer beats, staging drain, wave
+completion, release, consumer reads, retire and page reuse) is model-checked
+in Murphi (``model/protocol/``, ``make model``). The self-checking testbench
+(``tb/las_tb.sv``) is written from this specification; its workload run
+saturates both streams with random data, prints ``wave_write_cycles``,
+``wave_read_cycles``, ``wave_pair_cycles`` and ``read_latency_cycles`` and
+gives the activity for power. The project's own scripts cover what the
+sign-off command does not measure: the scan shift simulation through every
+chain with all four phases, the four-state reset simulation, flat timing
+across the hierarchy, utilization, channel width, SLVT share, hold-buffer
+area and the placed design against this floorplan.
