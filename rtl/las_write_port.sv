@@ -1,0 +1,189 @@
+module las_write_port
+  import las_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          wr_valid,
+  output logic          wr_ready,
+  input  logic [5:0]    wr_handle,
+  input  logic [2:0]    wr_wave,
+  input  logic [4:0]    wr_slot,
+  input  logic          wr_vertex_group,
+  input  logic          wr_last,
+  input  logic [15:0]   wr_mask,
+  input  logic [1023:0] wr_data,
+
+  input  logic [7:0]    owner_valid,
+  input  logic [47:0]   owner_handle,
+  input  logic [23:0]   owner_wave,
+  input  logic          block,
+
+  output logic          part_wr_valid,
+  output logic [2:0]    part_wr_page,
+  output logic [4:0]    part_wr_slot,
+  output logic          part_wr_vertex_group,
+  output logic          part_wr_last,
+  output logic [15:0]   part_wr_mask,
+  output logic [1023:0] part_wr_data,
+  input  logic [11:0]   part_wr_credit,
+
+  output logic          credits_full,
+  output logic          credit_starved,
+  output logic          write_dropped
+);
+
+  localparam logic [2:0] DEPTH = 3'(STAGING_DEPTH);
+
+  logic            ready;
+  logic            accept;
+  logic [7:0]      page_match;
+  logic            page_hit;
+  logic [2:0]      page_found;
+
+  logic            beat_valid;
+  logic [2:0]      beat_page;
+  logic [4:0]      beat_slot;
+  logic [3:0]      beat_rotation;
+  logic            beat_vertex_group;
+  logic            beat_last;
+  logic [15:0]     beat_mask;
+  logic [1023:0]   beat_data;
+
+  logic [3:0][2:0] credit_count;
+  logic [3:0][3:0] credit_sum;
+  logic [3:0][2:0] credit_next;
+  logic [3:0]      one_credit;
+  logic [3:0]      two_credits;
+  logic            credit_ok;
+  logic            credit_wait;
+  logic [2:0]      starve_count;
+
+  assign wr_ready = ready;
+  assign accept = wr_valid && ready;
+
+  // owner table lookup on the pins
+  always_comb begin
+    for (int page = 0; page < PAGES; page++) begin
+      page_match[page] = owner_valid[page] && owner_handle[6*page +: 6] == wr_handle && owner_wave[3*page +: 3] == wr_wave;
+    end
+  end
+
+  assign page_hit = |page_match;
+
+  always_comb begin
+    page_found = '0;
+    for (int page = 0; page < PAGES; page++) begin
+      if (page_match[page]) begin
+        page_found = page_found | 3'(page);
+      end
+    end
+  end
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      write_dropped <= 1'b0;
+    end else begin
+      beat_valid <= accept && page_hit;
+      write_dropped <= accept && !page_hit;
+    end
+  end
+
+  // header and lanes load every cycle and need no enable, because beat_valid qualifies them
+  always_ff @(posedge clk) begin
+    beat_page <= page_found;
+    beat_slot <= wr_slot;
+    beat_rotation <= 4'b0001 << wr_slot[1:0];
+    beat_vertex_group <= wr_vertex_group;
+    beat_last <= wr_last;
+    beat_mask <= wr_mask;
+    beat_data <= wr_data;
+  end
+
+  assign part_wr_valid = beat_valid;
+  assign part_wr_page = beat_page;
+  assign part_wr_slot = beat_slot;
+  assign part_wr_vertex_group = beat_vertex_group;
+  assign part_wr_last = beat_last;
+
+  // lane steering
+  // partition p takes lanes r, r+4, r+8, r+12 with r = (p - w) mod 4, so lane r is chosen when w mod 4 = (p - r) mod 4
+  always_comb begin
+    part_wr_data = '0;
+    part_wr_mask = '0;
+    for (int part = 0; part < 4; part++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          if (beat_rotation[(part - offset + 4) % 4]) begin
+            part_wr_data[256*part + 64*lane +: 64] = part_wr_data[256*part + 64*lane +: 64] | beat_data[64*(4*lane + offset) +: 64];
+            part_wr_mask[4*part + lane] = part_wr_mask[4*part + lane] | beat_mask[4*lane + offset];
+          end
+        end
+      end
+    end
+  end
+
+  // credit counters
+  // a partition's registered reset lags the top's, so it can still return credits for entries that the
+  // top has already counted free; the sum saturates at the depth to keep a short reset from wrapping it
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      credit_sum[part] = {1'b0, credit_count[part]} - {3'b000, beat_valid} + {1'b0, part_wr_credit[3*part +: 3]};
+      if (credit_sum[part] > {1'b0, DEPTH}) begin
+        credit_next[part] = DEPTH;
+      end else begin
+        credit_next[part] = credit_sum[part][2:0];
+      end
+      one_credit[part] = credit_sum[part] != 4'd0;
+      two_credits[part] = credit_sum[part] > 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int part = 0; part < 4; part++) begin
+        credit_count[part] <= DEPTH;
+      end
+    end else begin
+      credit_count <= credit_next;
+    end
+  end
+
+  always_comb begin
+    credits_full = !beat_valid;
+    for (int part = 0; part < 4; part++) begin
+      credits_full = credits_full && credit_count[part] == DEPTH;
+    end
+  end
+
+  // ready for the next cycle
+  // only the last gate sees the pins: the beat accepted now takes a credit unless it is dropped
+  assign credit_ok = (&two_credits) || ((&one_credit) && !(accept && page_hit));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      credit_wait <= 1'b0;
+    end else begin
+      ready <= credit_ok && !block;
+      credit_wait <= !credit_ok && !block;
+    end
+  end
+
+  // read-starvation bound
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_count <= '0;
+      credit_starved <= 1'b0;
+    end else if (credit_wait && !block) begin
+      starve_count <= starve_count + 3'd1;
+      credit_starved <= starve_count == 3'd7;
+    end else begin
+      starve_count <= '0;
+      credit_starved <= 1'b0;
+    end
+  end
+
+endmodule
