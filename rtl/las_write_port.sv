@@ -51,7 +51,6 @@ module las_write_port
   logic [1023:0]   beat_data;
 
   logic [3:0][2:0] credit_count;
-  logic [3:0][3:0] credit_sum;
   logic [3:0][2:0] credit_next;
   logic [3:0]      one_credit;
   logic [3:0]      two_credits;
@@ -126,18 +125,13 @@ module las_write_port
   end
 
   // credit counters
-  // a partition's registered reset lags the top's, so it can still return credits for entries that the
-  // top has already counted free; the sum saturates at the depth to keep a short reset from wrapping it
+  // the internal reset lasts at least five cycles, so the partitions, whose registered resets lag the
+  // top's, have stopped returning credits before these counters leave reset
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      credit_sum[part] = {1'b0, credit_count[part]} - {3'b000, beat_valid} + {1'b0, part_wr_credit[3*part +: 3]};
-      if (credit_sum[part] > {1'b0, DEPTH}) begin
-        credit_next[part] = DEPTH;
-      end else begin
-        credit_next[part] = credit_sum[part][2:0];
-      end
-      one_credit[part] = credit_sum[part] != 4'd0;
-      two_credits[part] = credit_sum[part] > 4'd1;
+      credit_next[part] = credit_count[part] - {2'b00, beat_valid} + part_wr_credit[3*part +: 3];
+      one_credit[part] = credit_next[part] != 3'd0;
+      two_credits[part] = credit_next[part] > 3'd1;
     end
   end
 
