@@ -1,0 +1,4 @@
+# the top drives this port from its own phase of the 100 MHz shift clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
