@@ -65,10 +65,11 @@ module las_alloc
 
   localparam int DRAIN_CYCLES = 8;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CHECK,
     CLAIM,
+    CLAIMED,
     SLOT_DESCRIPTOR,
     SLOT_PAGE_TABLE,
     APPLY,
@@ -242,8 +243,13 @@ module las_alloc
         CLAIM: begin
           if (!bist_select) begin
             macro_claim <= 1'b1;
-            state <= SLOT_DESCRIPTOR;
+            state <= CLAIMED;
           end
+        end
+
+        // the read port leaves the descriptor macro free in the cycle after the claim
+        CLAIMED: begin
+          state <= SLOT_DESCRIPTOR;
         end
 
         SLOT_DESCRIPTOR: begin
