@@ -134,6 +134,7 @@ module las_scoreboard
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic             slot_write;
     logic             slot_clock;
+    logic             fields_clock;
     logic [7:0]       slot_completion;
     logic [PAGES-1:0] slot_column;
 
@@ -161,12 +162,18 @@ module las_scoreboard
         valid <= 1'b0;
     end
 
-    always_ff @(posedge slot_clock) begin
-      if (enqueue_slot[slot]) begin
-        handle <= enq_handle;
-        tag <= enq_tag;
-        need <= enq_need;
-      end
+    // the entry's fields are written only on enqueue, through their own gate
+    las_clock_gate u_fields_gate (
+      .clk(clk),
+      .enable(enqueue_slot[slot]),
+      .test_enable(scan_en),
+      .gated_clk(fields_clock)
+    );
+
+    always_ff @(posedge fields_clock) begin
+      handle <= enq_handle;
+      tag <= enq_tag;
+      need <= enq_need;
     end
 
     // ownership of each page by the entry's handle, refreshed when a page is opened
