@@ -68,6 +68,7 @@ module las_part
 
   // bank ports
   logic [BANKS-1:0]        read_enable;
+  logic [BANKS-1:0]        read_claim;
   logic [BANKS-1:0][7:0]   read_address;
   logic [BANKS-1:0]        write_enable;
   logic [BANKS-1:0][7:0]   write_address;
@@ -77,7 +78,7 @@ module las_part
 
   // Staged words also wait while the memory test owns the banks, so that a beat that
   // arrives against the rules is delayed rather than lost.
-  assign bank_busy = read_enable | {BANKS{bist_select_q}};
+  assign bank_busy = read_claim | {BANKS{bist_select_q}};
 
   las_part_write u_write (
     .clk(part_clk),
@@ -109,6 +110,7 @@ module las_part
     .rd_resp_valid(rd_resp_valid),
     .rd_resp_data(rd_resp_data),
     .bank_read(read_enable),
+    .bank_claim(read_claim),
     .bank_address(read_address),
     .bank_data(read_data)
   );

@@ -13,6 +13,7 @@ module las_part_read
   output logic [255:0]            rd_resp_data,
 
   output logic [BANKS-1:0]        bank_read,
+  output logic [BANKS-1:0]        bank_claim,
   output logic [BANKS-1:0][7:0]   bank_address,
   input  logic [BANKS-1:0][63:0]  bank_data
 );
@@ -42,10 +43,12 @@ module las_part_read
   end
 
   // lower banks of both vertices
+  logic [2:0]        group_a;
+  logic [2:0]        group_b;
+  logic [2:0]        group_distance;
+  logic              conflict;
   logic [2:0]        bank_a;
   logic [2:0]        bank_b;
-  logic [2:0]        bank_distance;
-  logic              conflict;
   logic [BANKS-1:0]  select_a_low;
   logic [BANKS-1:0]  select_a_high;
   logic [BANKS-1:0]  select_b_low;
@@ -54,10 +57,12 @@ module las_part_read
   logic [BANKS-1:0]  banks_b;
 
   always_comb begin
-    bank_a = {command_vertex_a[4] ^ command_vertex_a[0], command_vertex_a[3:2]} + {command_group, 1'b0};
-    bank_b = {command_vertex_b[4] ^ command_vertex_b[0], command_vertex_b[3:2]} + {command_group, 1'b0};
-    bank_distance = bank_a - bank_b;
-    conflict = bank_distance == 3'd7 || bank_distance == 3'd0 || bank_distance == 3'd1;
+    group_a = {command_vertex_a[4] ^ command_vertex_a[0], command_vertex_a[3:2]};
+    group_b = {command_vertex_b[4] ^ command_vertex_b[0], command_vertex_b[3:2]};
+    group_distance = group_a - group_b;
+    conflict = group_distance == 3'd7 || group_distance == 3'd0 || group_distance == 3'd1;
+    bank_a = group_a + {command_group, 1'b0};
+    bank_b = group_b + {command_group, 1'b0};
     select_a_low = BANKS'(1) << bank_a;
     select_a_high = BANKS'(1) << (bank_a + 3'd1);
     select_b_low = BANKS'(1) << bank_b;
@@ -84,6 +89,13 @@ module las_part_read
       second_banks <= banks_b;
       second_row <= {command_page, command_vertex_b};
     end
+  end
+
+  // The write path is kept off both vertices' banks in the first cycle of a conflicting
+  // pair, which costs at most one bank for a cycle but takes the conflict check out of
+  // the staged-write grant.
+  always_comb begin
+    bank_claim = ({BANKS{command_valid}} & (banks_a | banks_b)) | ({BANKS{second_valid}} & second_banks);
   end
 
   // bank addresses

@@ -122,10 +122,11 @@ module las_part_write
     end
   end
 
-  // entry contents
+  // The free entry loads the pins in every cycle, so that wr_valid, which arrives late
+  // from the spine, reaches only the valid and pending bits.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate[e]) begin
+      if (free_entry[e]) begin
         entry_data[e] <= wr_data;
         entry_start[e] <= beat_start;
         entry_page[e] <= wr_page;
