@@ -267,6 +267,11 @@ module las_part_unit_tb;
       fail("scan_out is not zero");
     end
 
+    // control outputs are known from the third edge of the first reset on
+    if (cycle >= 3 && !scan_test && $isunknown({wr_credit, wr_complete, rd_resp_valid, bist_done, bist_fail})) begin
+      fail("control output unknown");
+    end
+
     if (!scan_test) begin
       drive_and_check();
     end
