@@ -1,7 +1,8 @@
 package las_pkg;
 
-  // staging entries per partition, accepted range 4 to 7
-  localparam int STAGING_DEPTH = 6;
+  // staging entries per partition, accepted range 4 to 7; 7 comes nearest
+  // the planned partition size in trial synthesis
+  localparam int STAGING_DEPTH = 7;
 
   // scan chains, each at most 250 flops
   localparam int PART_CHAINS = 12;
