@@ -87,7 +87,8 @@ module las_read_port
   logic [15:0] select_a;
   logic [15:0] select_b;
 
-  assign rd_ready = ready && !macro_claim && !starve_bubble;
+  // the reset term drops ready in the first cycle of an internal reset
+  assign rd_ready = ready && rst_n && !macro_claim && !starve_bubble;
   assign accept = rd_valid && rd_ready;
 
   // bank-group conflict on the pins

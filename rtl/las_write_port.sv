@@ -58,8 +58,9 @@ module las_write_port
   logic            credit_wait;
   logic [2:0]      starve_count;
 
-  assign wr_ready = ready;
-  assign accept = wr_valid && ready;
+  // the reset term drops ready in the first cycle of an internal reset
+  assign wr_ready = ready && rst_n;
+  assign accept = wr_valid && wr_ready;
 
   // owner table lookup on the pins
   always_comb begin
