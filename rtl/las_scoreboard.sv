@@ -102,6 +102,8 @@ module las_scoreboard
   logic [5:0]       entry_handle [SLOTS];
   logic [5:0]       entry_tag [SLOTS];
   logic [SLOTS-1:0] entry_ready;
+  logic [SLOTS-1:0] ready_registered;
+  logic [SLOTS-1:0] candidate;
   logic [SLOTS-1:0] entry_pick;
   logic [SLOTS-1:0] entry_free;
   logic [SLOTS-1:0] enqueue_slot;
@@ -222,20 +224,35 @@ module las_scoreboard
     end
   end
 
+  // Readiness is registered to split the completion check from the age selection. An
+  // entry leaves the candidates with its valid bit, so it cannot be picked twice.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_registered <= '0;
+    else
+      ready_registered <= entry_ready;
+  end
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      entry_pick[slot] = entry_ready[slot];
+      candidate[slot] = ready_registered[slot] && entry_valid[slot];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      entry_pick[slot] = candidate[slot];
       for (int other = 0; other < SLOTS; other++) begin
-        if (other < slot && entry_ready[other] && older_than[other][slot])
+        if (other < slot && candidate[other] && older_than[other][slot])
           entry_pick[slot] = 1'b0;
-        if (other > slot && entry_ready[other] && !older_than[slot][other])
+        if (other > slot && candidate[other] && !older_than[slot][other])
           entry_pick[slot] = 1'b0;
       end
     end
   end
 
   // launch register
-  assign launch_load = !block && |entry_ready && (!launch_valid || launch_ready);
+  assign launch_load = !block && |candidate && (!launch_valid || launch_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
