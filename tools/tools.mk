@@ -20,6 +20,9 @@ EQCHECK_WALL_S ?= 1800
 
 LEVELS ?= las_part las_top
 
+.PHONY: FORCE
+FORCE:
+
 # slow corner, standard cells before macros, since the first library sets the units
 vt_letter = $(patsubst %VT,%,$(1))
 cell_libs = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
@@ -36,9 +39,15 @@ json_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.ar
 $(foreach level,$(LEVELS),$(eval $(level)_json ?= designs/$(level).json))
 $(foreach level,$(LEVELS),$(eval $(level)_rtl ?= $(call json_field,$($(level)_json),["files"])))
 
-# synthesis: build/NAME/synth/NAME.v and NAME.sdc, the functional constraints in one file
+# synthesis: build/NAME/synth/NAME.v and NAME.sdc, the functional constraints in one file;
+# the settings file changes, and synthesis runs again, when the source list or libraries do
 define synth_rules
-build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc &: tools/synth.tcl tools/tools.mk $$($(1)_rtl) $$(wildcard $$($(1)_json)) constraints/$(1)_func.sdc $$(wildcard constraints/$(1)/*.sdc)
+build/$(1)/synth_settings.txt: FORCE
+	@mkdir -p build/$(1)
+	@echo "$$($(1)_rtl) | $$($(1)_blackboxes) | $$(cell_libs) $$(call macro_libs,$(1))" | cmp -s - $$@ || \
+	  echo "$$($(1)_rtl) | $$($(1)_blackboxes) | $$(cell_libs) $$(call macro_libs,$(1))" > $$@
+
+build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc &: build/$(1)/synth_settings.txt tools/synth.tcl tools/tools.mk $$($(1)_rtl) $$(wildcard $$($(1)_json)) constraints/$(1)_func.sdc $$(wildcard constraints/$(1)/*.sdc)
 	@test -n "$$($(1)_rtl)" || { echo "no RTL for $(1): $$($(1)_json) has no files and $(1)_rtl is not set"; exit 1; }
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
