@@ -319,7 +319,7 @@ module las_alloc
     end
   end
 
-  // free-page list: taken by an open, returned when a retire has drained
+  // free-page list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pages <= '1;
@@ -438,8 +438,8 @@ module las_alloc
   assign bist_done = descriptor_test_done && page_table_test_done;
   assign bist_fail = {descriptor_test_fail, page_table_test_fail};
 
-  // Pin selection: the command slot, then the memory test, then the read pipeline.
-  // Chip enables are held off during scan shift.
+  // The command slot takes the macro pins first, then the memory test, then the
+  // read pipeline. Chip enables are held off in scan mode.
   always_comb begin
     if (descriptor_slot) begin
       descriptor_chip_enable = 1'b1;

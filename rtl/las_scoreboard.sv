@@ -208,7 +208,7 @@ module las_scoreboard
     assign entry_ready[slot] = valid && (need & ~slot_completion) == 8'b0;
   end
 
-  // age order: older_than[i][j] for i < j is set when slot i was filled before slot j
+  // older_than[i][j], for i < j, is set when slot i was filled before slot j
   logic [SLOTS-1:0] older_than [SLOTS];
 
   always_ff @(posedge clk) begin

@@ -101,8 +101,8 @@ module las_tap (
   assign select_status = instruction == STATUS_INSTRUCTION;
   assign select_bypass = !select_idcode && !select_control && !select_status;
 
-  // status crossing: done and running pass synchronizers, and the fail bits are
-  // taken only while the synchronized done is high, when the core holds them
+  // Done and running pass synchronizers. The fail bits are taken only while the
+  // synchronized done is high, because the core holds them stable then.
   las_sync #(.WIDTH(2)) u_status_sync (
     .clk(jtag_tck),
     .rst_n(1'b1),

@@ -1072,6 +1072,33 @@ module las_control_unit_tb;
     reg_read(HANDLES_LO_ADDRESS, register_value);
     expect_value("handles after memory test", 64'(register_value), 64'h0);
     command(alloc_word(8'h70, 3'd0, 8'h00), OK, 6'd0, 3'd0);
+
+    // a TAP reset while selected deselects, which resets the core as well
+    write_control(1'b1, 1'b0, 1'b0);
+    core_cycles(20);
+    if (!bist_select)
+      fail("memory test not selected");
+    reset_cycles = 0;
+    fork
+      begin
+        @(negedge jtag_tck);
+        jtag_trst_n = 1'b0;
+        #100;
+        jtag_trst_n = 1'b1;
+      end
+      begin
+        repeat (40) begin
+          @(negedge clk_core);
+          if (!core_rst_n_int)
+            reset_cycles++;
+        end
+      end
+    join
+    if (reset_cycles < 4)
+      fail($sformatf("TAP reset while selected held the core reset %0d cycles", reset_cycles));
+    wait (reg_ready);
+    expect_register(HANDLES_LO_ADDRESS, 32'h0);
+    tap_idle_from_reset();
   endtask
 
   task automatic test_scan_exit();
