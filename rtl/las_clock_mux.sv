@@ -5,7 +5,21 @@ module las_clock_mux (
   output logic clk_out
 );
 
-  // select is static in every mode, so no glitch-free switch is needed
-  assign clk_out = select_test ? clk_test : clk_func;
+  logic select_func;
+
+  // kit cells, so that case analysis on the select alone cuts the other clock;
+  // a generic mux may map to a gate with a consensus term that keeps it live
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A(select_test),
+    .Y(select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(clk_func),
+    .A2(select_func),
+    .B1(clk_test),
+    .B2(select_test),
+    .Y(clk_out)
+  );
 
 endmodule

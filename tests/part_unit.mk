@@ -18,7 +18,7 @@ PART_UNIT_RTL := \
 
 PART_UNIT_MODELS := \
   tb/macros/fakeram_256x64.sv \
-  tests/las_part_unit_icg.sv
+  $(sort $(wildcard tb/cells/*.sv))
 
 PART_UNIT_BENCH := tests/las_part_unit_tb.sv
 

@@ -2,7 +2,7 @@
 
 TOP_SMOKE_DIR ?= build/top_smoke
 TOP_SMOKE_SOURCES := rtl/las_pkg.sv $(filter-out rtl/las_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	$(sort $(wildcard tb/macros/*.sv)) tests/las_top_smoke_icg.sv tests/las_top_smoke_tb.sv
+	$(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tests/las_top_smoke_tb.sv
 
 .PHONY: top-smoke
 
