@@ -109,6 +109,7 @@
   "spec": "doc/interface.rst",
   "model": "model/las_model.py",
   "macros": [
+    "las_part",
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram7_64x28"

@@ -1,0 +1,50 @@
+include = "signoff/las_part.limits.toml"
+design = "designs/las_part.json"
+
+[files]
+synth = "build/las_part/synth/las_part.v"
+def = "build/las_part/final/las_part.def"
+gds = "build/las_part/final/las_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/las_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/las_part_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/las_part_bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# spine budgets, derived from the top's paths in the functional constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by the flow after the floorplan"
+
+[power]
+workload = "test=workload"

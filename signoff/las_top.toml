@@ -1,0 +1,54 @@
+include = "signoff/las_top.limits.toml"
+design = "designs/las_top.json"
+patience = 4
+
+[files]
+synth = "build/las_top/synth/las_top.v"
+def = "build/las_top/final/las_top.def"
+gds = "build/las_top/final/las_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/las_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/las_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/las_top_bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "las_part"
+lef = "build/las_part/views/las_part.lef"
+gds = "build/las_part/final/las_part.gds"
+lib = { slow = "build/las_part/views/las_part_slow.lib", fast = "build/las_part/views/las_part_fast.lib", typical = "build/las_part/views/las_part_typical.lib" }
+report = "build/signoff/las_part/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by the flow after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset has no clock outside and enters through its two-flop synchronizer"
+
+[power]
+workload = "test=workload"
