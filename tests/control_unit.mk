@@ -5,8 +5,8 @@ CONTROL_UNIT_SOURCES := rtl/las_pkg.sv rtl/las_sync.sv rtl/las_reset_sync.sv rtl
 	rtl/las_clock_gate.sv rtl/las_descriptor_ram.sv rtl/las_page_table_ram.sv rtl/las_mbist_engine.sv \
 	rtl/las_alloc.sv rtl/las_scoreboard.sv rtl/las_regport.sv rtl/las_regs.sv rtl/las_tap.sv \
 	rtl/las_mbist_sched.sv rtl/las_clock_reset.sv \
-	tb/macros/fakeram7_64x28.sv tb/macros/fakeram7_256x32.sv \
-	tests/las_control_unit_icg.sv tests/las_control_unit_tb.sv
+	tb/macros/fakeram7_64x28.sv tb/macros/fakeram7_256x32.sv $(sort $(wildcard tb/cells/*.sv)) \
+	tests/las_control_unit_tb.sv
 
 CONTROL_UNIT_RUNS := all mbist_page_table mbist_descriptor mbist_partition
 CONTROL_UNIT_ARGS_all :=
