@@ -1,0 +1,48 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if { $scan_enable == "NULL" } {
+  utl::error FLW 920 "scan_en drives no net"
+}
+
+# Every DFFHQN becomes an SDFHx1 of the same Vt and name. Both give QN as
+# the complement of the captured D, so the data path keeps its polarity.
+# The TAP's flops (DFFASRHQNx1) stay off the chains, and any other register
+# has no scan twin here and stops the flow.
+set swapped 0
+set kept 0
+set unscannable {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [string match DFFASRHQN* $master_name] } {
+    incr kept
+    continue
+  }
+  if { ![string match DFFHQN* $master_name] } {
+    if { [string match DFF* $master_name] } {
+      lappend unscannable "[$inst getName] ($master_name)"
+    }
+    continue
+  }
+
+  regexp {_ASAP7_75t_(\w+)$} $master_name -> vt
+  set scan_master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set scan_flop [odb::dbInst_create $block $scan_master "${name}_scan_swap"]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net != "NULL" } {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  incr swapped
+}
+
+if { $unscannable != {} } {
+  utl::error FLW 921 "registers without a scan twin: [join $unscannable {, }]"
+}
+utl::info FLW 922 "swapped $swapped flops to SDFHx1, kept $kept asynchronous-reset flops"

@@ -1,0 +1,224 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+PYTHON ?= python3
+
+# every run of the flow takes this many threads
+FLOW_THREADS ?= 8
+
+# Make variables that choose the place-and-route program for the flow's
+# steps (OPENROAD_EXE and the like). The tool settings in tools/ give them;
+# left empty, the flow runs on the openroad found on PATH.
+PNR_MAKE_VARIABLES ?=
+
+# the open viewer that draws the layout pictures
+LAYOUT_VIEWER ?= openroad
+
+las_part_NETLIST ?= $(BUILD_DIR)/las_part/synth/las_part.v
+las_part_SDC ?= $(BUILD_DIR)/las_part/synth/las_part.sdc
+las_top_NETLIST ?= $(BUILD_DIR)/las_top/synth/las_top.v
+las_top_SDC ?= $(BUILD_DIR)/las_top/synth/las_top.sdc
+
+PART_ABSTRACT_DIR = $(BUILD_DIR)/las_part/abstract
+PART_ABSTRACT = $(PART_ABSTRACT_DIR)/las_part.lef $(PART_ABSTRACT_DIR)/las_part_slow.lib \
+  $(PART_ABSTRACT_DIR)/las_part_fast.lib
+
+# step, the step before it, the stage whose settings it reads, and the
+# copies that the flow makes after it
+STEP_CHAIN = \
+  2_1_floorplan:1_synth:floorplan: \
+  2_2_floorplan_macro:2_1_floorplan:floorplan: \
+  2_3_floorplan_tapcell:2_2_floorplan_macro:floorplan: \
+  2_4_floorplan_pdn:2_3_floorplan_tapcell:floorplan:do-2_floorplan,do-2_floorplan.sdc \
+  3_1_place_gp_skip_io:2_4_floorplan_pdn:placement: \
+  3_2_place_iop:3_1_place_gp_skip_io:placement: \
+  3_3_place_gp:3_2_place_iop:placement: \
+  3_4_place_resized:3_3_place_gp:placement: \
+  3_5_place_dp:3_4_place_resized:placement:do-3_place,do-3_place.sdc
+
+# scripts read by each step besides the configuration
+las_part_2_1_floorplan_SCRIPTS = las_part/pins.tcl common/pin_util.tcl common/scan_swap.tcl
+las_part_2_2_floorplan_macro_SCRIPTS = las_part/banks.tcl
+las_part_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
+las_part_2_4_floorplan_pdn_SCRIPTS = las_part/pdn.tcl common/supplies.tcl
+las_part_3_1_place_gp_skip_io_SCRIPTS = common/scan_stitch.tcl common/scan_enable_tree.tcl common/supplies.tcl
+las_top_2_1_floorplan_SCRIPTS = las_top/pins.tcl common/pin_util.tcl common/scan_swap.tcl
+las_top_2_2_floorplan_macro_SCRIPTS = las_top/macros.tcl
+las_top_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
+las_top_2_4_floorplan_pdn_SCRIPTS = las_top/pdn.tcl common/supplies.tcl
+las_top_3_1_place_gp_skip_io_SCRIPTS = common/scan_stitch.tcl common/scan_enable_tree.tcl common/supplies.tcl
+
+# the abstract of the placed partition takes the place of its views at the top
+las_top_IMPORT_FILES = $(PART_ABSTRACT)
+
+# section of a level's configuration: the lines before the first stage
+# heading, or those under one stage heading
+config_section = awk -v want='$(2)' \
+  '/^\# (floorplan|placement|clock tree|routing|final report)$$/ { section = substr($$0, 3); next } \
+   section == want' $(FLOW_DIR)/$(1)/config.mk
+
+# Rewrite a stamp only when the content behind it changed, so that a step
+# runs again when its inputs differ, not when they are merely newer.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(1) > $@.files
+	@{ cut -c1-32 $@.files; $(2); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+.PHONY: flow_always
+flow_always:
+
+define level_rules
+$(1)_RESULTS = $(abspath $(BUILD_DIR)/$(1)/pnr)/results/asap7/$(1)/base
+$(1)_MAKE = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_DIR=$(FLOW_DIR) \
+  WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/pnr) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  LAS_SCAN_CHAIN_FILE=$(abspath $(BUILD_DIR)/$(1)/scan_chains.txt) \
+  PART_ABSTRACT_DIR=$(abspath $(PART_ABSTRACT_DIR)) \
+  $$(PNR_MAKE_VARIABLES)
+
+$(BUILD_DIR)/$(1)/stamps/1_synth: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_FILES) flow_always
+	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),))
+
+$(BUILD_DIR)/$(1)/steps/1_synth.def: $(BUILD_DIR)/$(1)/stamps/1_synth
+	@mkdir -p $$($(1)_RESULTS) $$(dir $$@)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_MAKE) do-1_synth
+	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def_1_synth \
+	  ODB_FILE=$$($(1)_RESULTS)/1_synth.odb DEF_FILE=$$(abspath $$@)
+endef
+
+# One floorplan or placement step. Its stamp covers the layout of the step
+# before, its own scripts and the settings of its stage; its DEF is kept.
+define step_rules
+$(BUILD_DIR)/$(1)/stamps/$(2): $(BUILD_DIR)/$(1)/steps/$(3).def \
+    $(addprefix $(FLOW_DIR)/,$($(1)_$(2)_SCRIPTS)) flow_always
+	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
+	  $$(call config_section,$(1),$(4)); $$(call config_section,$(1),routing))
+
+$(BUILD_DIR)/$(1)/steps/$(2).def: $(BUILD_DIR)/$(1)/stamps/$(2)
+	@mkdir -p $$(dir $$@)
+	$$($(1)_MAKE) do-$(2) $(subst $(comma), ,$(5))
+	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def_$(2) \
+	  ODB_FILE=$$($(1)_RESULTS)/$(2).odb DEF_FILE=$$(abspath $$@)
+endef
+
+comma = ,
+$(foreach level,las_part las_top,$(eval $(call level_rules,$(level))))
+$(foreach level,las_part las_top,$(foreach link,$(STEP_CHAIN),$(eval $(call step_rules,$(level),$(word 1,$(subst :, ,$(link))),$(word 2,$(subst :, ,$(link))),$(word 3,$(subst :, ,$(link))),$(word 4,$(subst :, ,$(link)))))))
+
+# level targets
+define level_targets
+.PHONY: floorplan-$(1) place-$(1) report-$(1) picture-$(1)
+floorplan-$(1): $(BUILD_DIR)/$(1)/floorplan.def
+
+$(BUILD_DIR)/$(1)/floorplan.def: $(BUILD_DIR)/$(1)/steps/2_4_floorplan_pdn.def
+	cp $$< $$@
+
+place-$(1): $(BUILD_DIR)/$(1)/placed.def $(BUILD_DIR)/$(1)/placed.v \
+  $(BUILD_DIR)/$(1)/placed.png $(BUILD_DIR)/$(1)/placed.rpt
+
+$(BUILD_DIR)/$(1)/placed.def: $(BUILD_DIR)/$(1)/steps/3_5_place_dp.def
+	cp $$< $$@
+
+$(BUILD_DIR)/$(1)/placed.v: $(BUILD_DIR)/$(1)/steps/3_5_place_dp.def
+	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
+	  ODB_FILE=$$($(1)_RESULTS)/3_place.odb VERILOG_FILE=$$(abspath $$@)
+
+report-$(1): $(BUILD_DIR)/$(1)/placed.rpt
+
+$(BUILD_DIR)/$(1)/placed.rpt: $(BUILD_DIR)/$(1)/steps/3_5_place_dp.def $(FLOW_DIR)/common/report_placed.tcl
+	$$($(1)_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed_slow REPORT_FILE=$$(abspath $$@).slow
+	$$($(1)_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed_fast REPORT_FILE=$$(abspath $$@).fast
+	cat $$@.slow $$@.fast > $$@
+
+picture-$(1): $(BUILD_DIR)/$(1)/placed.png
+
+$(BUILD_DIR)/$(1)/placed.png: $(BUILD_DIR)/$(1)/placed.def $(FLOW_DIR)/common/picture.tcl
+	$$($(1)_MAKE) run OPENROAD_EXE=$$(shell command -v $(LAYOUT_VIEWER)) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  DEF_FILE=$$(abspath $$<) IMAGE_FILE=$$(abspath $$@) QT_QPA_PLATFORM=offscreen
+endef
+
+$(foreach level,las_part las_top,$(eval $(call level_targets,$(level))))
+
+# Views of the placed partition for the top, one corner a session, from
+# the SDC without its driving cells: with several corners loaded every view
+# gets the slow corner's clock-to-output, and the driving cell of the clock
+# port would be counted into every arc.
+$(PART_ABSTRACT) &: $(BUILD_DIR)/las_part/steps/3_5_place_dp.def $(FLOW_DIR)/common/abstract.tcl
+	@mkdir -p $(PART_ABSTRACT_DIR)
+	grep -v '^set_driving_cell' $(las_part_RESULTS)/3_place.sdc > $(las_part_RESULTS)/3_place_views.sdc
+	$(las_part_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  ABSTRACT_DIR=$(abspath $(PART_ABSTRACT_DIR)) ABSTRACT_LEF=1
+	$(las_part_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  ABSTRACT_DIR=$(abspath $(PART_ABSTRACT_DIR)) ABSTRACT_LEF=0
+
+.PHONY: abstract-las_part
+abstract-las_part: $(PART_ABSTRACT)
+
+# Supply drop estimates on the placed levels, before the grid is frozen.
+# Macros draw the power of the locked limits, a partition at the top what
+# its own estimate gave.
+macro_power = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  power = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
+  print(" ".join(f"{name} {mw}" for name, mw in power.items()))' $(PROJECT_DIR)/signoff/$(1).limits.toml)
+
+.PHONY: ir-las_part ir-las_top bumps-las_top
+ir-las_part: $(BUILD_DIR)/las_part/ir/ir.rpt
+ir-las_top: $(BUILD_DIR)/las_top/ir/ir.rpt
+
+$(BUILD_DIR)/las_part/ir/ir.rpt: $(BUILD_DIR)/las_part/placed.def $(FLOW_DIR)/common/ir_estimate.tcl \
+    $(PROJECT_DIR)/scripts/power_sources.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources.py pins $< --vsrc-dir $(dir $@)sources
+	$(las_part_MAKE) run CORNERS=typ RUN_SCRIPT=$(FLOW_DIR)/common/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_DIR=$(abspath $(dir $@)) IR_SOURCES=$(abspath $(dir $@)sources) IR_MACRO_MW="$(call macro_power,las_part)"
+	cat $@
+
+$(BUILD_DIR)/las_top/ir/ir.rpt: $(BUILD_DIR)/las_top/placed.def $(BUILD_DIR)/las_part/ir/ir.rpt \
+    $(FLOW_DIR)/common/ir_estimate.tcl $(PROJECT_DIR)/scripts/power_sources.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources.py bumps $< --vsrc-dir $(dir $@)sources
+	$(las_top_MAKE) run CORNERS=typ RUN_SCRIPT=$(FLOW_DIR)/common/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_DIR=$(abspath $(dir $@)) IR_SOURCES=$(abspath $(dir $@)sources) \
+	  IR_MACRO_MW="$(call macro_power,las_top) las_part $$(awk '/^power_mw/ { print $$2 }' $(BUILD_DIR)/las_part/ir/ir.rpt)" \
+	  IR_SPREAD=las_part
+	cat $@
+
+# the top's bumps as sign-off sources, generated into a committed file
+bumps-las_top: $(BUILD_DIR)/las_top/floorplan.def
+	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources.py bumps $< \
+	  --toml $(PROJECT_DIR)/signoff/las_top.bumps.toml --source-name "the floorplan of las_top"
+
+# the placed level held to the floorplan and the scan plan
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+las_part_CHECK_LEFS = $(CELL_LEFS) $(PLATFORM_LEF_DIR)/fakeram_256x64.lef
+las_top_CHECK_LEFS = $(CELL_LEFS) $(PLATFORM_LEF_DIR)/fakeram7_256x32.lef $(PLATFORM_LEF_DIR)/fakeram7_64x28.lef \
+  $(PART_ABSTRACT_DIR)/las_part.lef
+check_floorplan = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(1) $(2) \
+  --config $(FLOW_DIR)/$(1)/config.mk --limits $(PROJECT_DIR)/signoff/$(1).limits.toml --lef $($(1)_CHECK_LEFS)
+
+.PHONY: check-floorplan check-floorplan-las_part check-floorplan-las_top check-floorplan-bad-case
+check-floorplan: check-floorplan-las_part check-floorplan-las_top
+
+check-floorplan-las_part: $(BUILD_DIR)/las_part/placed.def
+	$(call check_floorplan,las_part,$<)
+
+check-floorplan-las_top: $(BUILD_DIR)/las_top/placed.def $(PART_ABSTRACT)
+	$(call check_floorplan,las_top,$<)
+
+# The check must fail on this partition, for the faults that it holds.
+BAD_FLOORPLAN = $(PROJECT_DIR)/tests/cases/floorplan_bad_las_part.def
+check-floorplan-bad-case:
+	@mkdir -p $(BUILD_DIR)/flow
+	$(call check_floorplan,las_part,$(BAD_FLOORPLAN)) > $(BUILD_DIR)/flow/bad_case.txt; \
+	  status=$$?; cat $(BUILD_DIR)/flow/bad_case.txt; test $$status -eq 1
+	for check in "keep-outs" "bank orientation" "bank row" "pin side" "chain count"; do \
+	  grep -q "^FAIL $$check:" $(BUILD_DIR)/flow/bad_case.txt || { echo "no failure on $$check"; exit 1; }; \
+	done

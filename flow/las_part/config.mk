@@ -1,0 +1,69 @@
+export PLATFORM = asap7
+export DESIGN_NAME = las_part
+export DESIGN_NICKNAME = las_part
+
+FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+bank_lib = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(bank_lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank_lib)
+# cells alone at the typical corner, for the drop estimate
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the full
+# list is given here with override. DFFHQx4 has no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# the SDC is sourced again after the clock tree, when SDC_FILE is gone
+export LAS_SDC = $(SDC_FILE)
+
+# floorplan
+#
+# Width: eight banks of 16.72 um in four mirrored pairs around 5 um pin
+# channels take 153.76 um. The core is 159.84 um wide, 2 sites inside the
+# die on each side so that no rail reaches the die edge, and the 6.08 um
+# left over gives 1.52 um between pairs and 0.76 um at each end, room for
+# the 1 um keep-outs.
+#
+# Height: utilization is cell area over core area less the banks, 54% after
+# routing. From the first synthesis of the RTL:
+#   logic                                                 2,070.4 um2 (15,173 cells, 2,332 flops)
+#   scan flops, 0.0729 um2 more each                      2,240.4
+#   taps, port buffers, scan_en tree, early repair, placed  2,462.8
+#   tree, hold buffers and timing repair, allowed 10%     2,709.1
+#   core area = 8 * 702.24 + 2,709.1 / 0.54 = 10,634.7 um2
+#   core height = 10,634.7 / 159.84 = 66.53 um, so 247 rows (66.69 um)
+# The die adds 1.08 um below the core for the pins and one row (0.27 um)
+# above it, so that the rails stay off the edge: 160.056 x 68.04 um.
+export DIE_AREA = 0 0 160.056 68.04
+export CORE_AREA = 0.108 1.08 159.948 67.77
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export FOOTPRINT_TCL = $(FLOW_DIR)/las_part/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/las_part/banks.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/las_part/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export LAS_SCAN_CHAINS = 12
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+# ps, as the SDC
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

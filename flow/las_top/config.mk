@@ -1,0 +1,64 @@
+export PLATFORM = asap7
+export DESIGN_NAME = las_top
+export DESIGN_NICKNAME = las_top
+
+FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# libraries, with the views of the placed partition
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+macro_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+  $(PART_ABSTRACT_DIR)/las_part.lef
+export ADDITIONAL_LIBS = $(macro_libs) $(PART_ABSTRACT_DIR)/las_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_libs) $(PART_ABSTRACT_DIR)/las_part_slow.lib
+# cells alone at the typical corner, for the drop estimate
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs) $(PART_ABSTRACT_DIR)/las_part_fast.lib
+
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+export LAS_SDC = $(SDC_FILE)
+
+# floorplan
+#
+# Two partitions side by side with a channel of about 10 um, and a spine of
+# 76.14 um (282 rows) between the north and south pairs:
+#   width  = 2 * 160.056 + 10.008 = 330.12 um
+#   height = 2 * 68.04 + 76.14 = 212.22 um
+# The channel is 10.008 um so that the east copies start on a multiple of
+# the M5 pitch (0.048 um); mirrored, their M5 pins then fall on the top's
+# tracks. The core stands 1.08 um inside the die, so that the grid ends
+# short of the pins on the die edge.
+export DIE_AREA = 0 0 330.12 212.22
+export CORE_AREA = 1.08 1.08 329.04 211.14
+export LAS_SPINE = 68.04 144.18
+export LAS_CHANNEL = 160.056 170.064
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export FOOTPRINT_TCL = $(FLOW_DIR)/las_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/las_top/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/las_top/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export LAS_SCAN_CHAINS = 20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+# ps, as the SDC
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/layer_rc.tcl
