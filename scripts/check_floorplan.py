@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+"""Holds a placed level's DEF and the flow's settings to the floorplan and scan plan."""
+
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+UTILIZATION_TARGET = 54.0
+# placement comes before the tree, hold buffers and repair, which the
+# outline allows 10% of area for; below this the outline is too large
+UTILIZATION_FLOOR = 44.0
+CHAIN_LIMIT = 250
+CHANNEL_LIMIT = 12.0
+BANK_CHANNEL = (4.5, 5.5)
+ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+
+
+class Def:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(self._one(text, r"UNITS DISTANCE MICRONS (\d+)"))
+        self.die = [self.um(v) for v in self._one(
+            text, r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", groups=True)]
+        self.components = {}
+        for name, master, x, y, orient in re.findall(
+                r"\n    - (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)",
+                self._section(text, "COMPONENTS")):
+            self.components[name] = (master, self.um(x), self.um(y), orient)
+        self.unplaced = len(re.findall(r"\+ UNPLACED", self._section(text, "COMPONENTS")))
+        self.pins = {}
+        for block in self._section(text, "PINS").split("\n    - ")[1:]:
+            name = block.split()[0]
+            layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+            places = re.findall(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            use = re.search(r"\+ USE (\w+)", block)
+            self.pins[name] = {
+                "layers": sorted({layer[0] for layer in layers}),
+                "places": [(self.um(x), self.um(y)) for x, y in places],
+                "use": use.group(1) if use else "SIGNAL"}
+        self.blockages = [tuple(self.um(v) for v in box) for box in re.findall(
+            r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self._section(text, "BLOCKAGES", True))]
+        self.nets = {}
+        for block in self._section(text, "NETS").split("\n    - ")[1:]:
+            name = block.split()[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
+
+    def um(self, value):
+        return int(value) / self.units
+
+    @staticmethod
+    def _one(text, pattern, groups=False):
+        match = re.search(pattern, text)
+        if not match:
+            sys.exit(f"FAIL def: no match for {pattern}")
+        return match.groups() if groups else match.group(1)
+
+    @staticmethod
+    def _section(text, name, optional=False):
+        match = re.search(rf"\n{name} \d+ ;(.*?)\nEND {name}", text, re.S)
+        if not match:
+            if optional:
+                return ""
+            sys.exit(f"FAIL def: no {name} section")
+        return match.group(1)
+
+
+def read_lef_sizes(paths):
+    sizes, classes = {}, {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+                classes[name] = kind.group(1) if kind else ""
+    return sizes, classes
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(?:override\s+)?(\w+)\s*\??=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        self.failed += not passed
+
+
+def box_of(design, sizes, name):
+    master, x, y, orient = design.components[name]
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def index_of(name):
+    match = re.search(r"\[(\d+)\\?\]", name) or re.search(r"(\d+)$", name)
+    return int(match.group(1)) if match else None
+
+
+def check_layers(report, design, settings, limits):
+    top_layer = limits["routing"]["top_layer"]
+    report.check("routing layers", settings.get("MAX_ROUTING_LAYER") == top_layer,
+                 f"flow routes to {settings.get('MAX_ROUTING_LAYER')}, the limit is {top_layer}")
+    level = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 99
+    high = [name for name, pin in design.pins.items()
+            if pin["use"] == "SIGNAL" and any(level(layer) > level(top_layer) for layer in pin["layers"])]
+    report.check("pin layers", not high, f"{len(high)} signal pins above {top_layer}" + (f", such as {high[0]}" if high else ""))
+
+
+def check_utilization(report, design, sizes, classes, settings):
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = macros = 0.0
+    for name, (master, *_rest) in design.components.items():
+        if master not in sizes:
+            sys.exit(f"FAIL lef: no size for {master}")
+        area = sizes[master][0] * sizes[master][1]
+        if classes[master].startswith("BLOCK"):
+            macros += area
+        elif not master.startswith(("FILL", "DECAP")):
+            cells += area
+    utilization = 100.0 * cells / (core_area - macros)
+    report.check("utilization", UTILIZATION_FLOOR <= utilization <= UTILIZATION_TARGET,
+                 f"{utilization:.1f}% of the core less the macros, placed; the target is "
+                 f"{UTILIZATION_TARGET}% after routing, so {UTILIZATION_FLOOR}% to {UTILIZATION_TARGET}% here")
+    report.check("placement", design.unplaced == 0, f"{design.unplaced} unplaced instances")
+
+
+def check_keepouts(report, design, sizes, classes, keepout, core):
+    macros = [name for name, (master, *_r) in design.components.items() if classes[master].startswith("BLOCK")]
+    boxes = {name: box_of(design, sizes, name) for name in macros}
+    zones = {name: (b[0] - keepout, b[1] - keepout, b[2] + keepout, b[3] + keepout) for name, b in boxes.items()}
+    intruders = []
+    for name, (master, *_r) in design.components.items():
+        if name in boxes:
+            continue
+        cell = box_of(design, sizes, name)
+        intruders += [(name, macro) for macro, zone in zones.items() if overlaps(cell, zone)]
+    report.check("keep-outs", not intruders,
+                 f"{len(intruders)} cells within {keepout} um of a macro"
+                 + (f", such as {intruders[0][0]} by {intruders[0][1]}" if intruders else ""))
+    # blockages stop at the core, which macros on the die edge overhang, and
+    # the core's edge is snapped to a whole site
+    site = 0.054
+    clipped = {name: (max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+               for name, b in boxes.items()}
+    covered = [macro for macro, box in clipped.items()
+               if any(b[0] <= box[0] + site and b[1] <= box[1] + site and b[2] >= box[2] - site
+                      and b[3] >= box[3] - site for b in design.blockages)]
+    report.check("keep-out blockages", len(covered) == len(boxes),
+                 f"{len(covered)} of {len(boxes)} macros inside a placement blockage")
+    return boxes
+
+
+def check_part_floorplan(report, design, sizes, classes, settings):
+    boxes = check_keepouts(report, design, sizes, classes, float(settings["MACRO_ROWS_HALO_X"]),
+                           [float(v) for v in settings["CORE_AREA"].split()])
+    banks = sorted((index_of(name), name) for name in boxes if design.components[name][0] == "fakeram_256x64")
+    report.check("banks", [index for index, _ in banks] == list(range(8)), f"bank indices {[i for i, _ in banks]}")
+    wrong = [name for index, name in banks
+             if ORIENTATIONS.get(design.components[name][3]) != ("MY" if index % 2 == 0 else "R0")]
+    report.check("bank orientation", not wrong,
+                 "even banks MY and odd banks R0, pin edges facing" + (f"; wrong: {wrong}" if wrong else ""))
+    die_top = design.die[3]
+    rows = {round(boxes[name][1], 3) for _, name in banks}
+    report.check("bank row", len(rows) == 1 and all(die_top - boxes[name][3] < 0.5 for _, name in banks),
+                 f"banks along the edge away from the spine, bottoms at {sorted(rows)}")
+    channels = [boxes[banks[i + 1][1]][0] - boxes[banks[i][1]][2] for i in range(0, len(banks) - 1, 2)]
+    report.check("pin channels", all(BANK_CHANNEL[0] <= c <= BANK_CHANNEL[1] for c in channels),
+                 f"channels of {[round(c, 2) for c in channels]} um, expected {BANK_CHANNEL[0]} to {BANK_CHANNEL[1]}")
+
+    misplaced = [name for name, pin in design.pins.items() if pin["use"] == "SIGNAL"
+                 and (pin["layers"] != ["M5"] or any(abs(y - design.die[1]) > 0.5 for _, y in pin["places"]))]
+    report.check("pin side", not misplaced,
+                 "every signal pin on M5 along the spine-side edge"
+                 + (f"; {len(misplaced)} are not, such as {misplaced[0]}" if misplaced else ""))
+    supply = {name: pin["layers"] for name, pin in design.pins.items() if pin["use"] in ("POWER", "GROUND")}
+    report.check("supply pins", sorted(supply) == ["VDD", "VSS"] and all(v == ["M6"] for v in supply.values()),
+                 f"supply pins {supply}")
+
+
+def check_top_floorplan(report, design, sizes, classes, settings):
+    boxes = check_keepouts(report, design, sizes, classes, float(settings["MACRO_ROWS_HALO_X"]),
+                           [float(v) for v in settings["CORE_AREA"].split()])
+    spine_bottom, spine_top = (float(v) for v in settings["LAS_SPINE"].split())
+    channel_left, channel_right = (float(v) for v in settings["LAS_CHANNEL"].split())
+    parts = {index_of(name): name for name in boxes if design.components[name][0] == "las_part"}
+    expected = {0: "R0", 1: "MY", 2: "MX", 3: "R180"}
+    wrong = [name for index, name in parts.items() if ORIENTATIONS.get(design.components[name][3]) != expected.get(index)]
+    report.check("partition orientation", sorted(parts) == [0, 1, 2, 3] and not wrong,
+                 "0 R0, 1 MY, 2 MX, 3 R180" + (f"; wrong: {wrong}" if wrong else ""))
+    if sorted(parts) == [0, 1, 2, 3]:
+        gaps = [boxes[parts[1]][0] - boxes[parts[0]][2], boxes[parts[3]][0] - boxes[parts[2]][2]]
+        report.check("channel width", all(0 < gap <= CHANNEL_LIMIT for gap in gaps),
+                     f"channels of {[round(g, 3) for g in gaps]} um, at most {CHANNEL_LIMIT}")
+        spine = [boxes[parts[0]][1] - boxes[parts[2]][3], boxes[parts[1]][1] - boxes[parts[3]][3]]
+        report.check("spine", all(abs(s - (spine_top - spine_bottom)) < 0.01 for s in spine),
+                     f"spine of {[round(s, 3) for s in spine]} um between the partition pairs")
+    centre = (channel_left + channel_right) / 2
+    for master, edge, label in (("fakeram7_256x32", spine_top, "page-table macro"),
+                                ("fakeram7_64x28", spine_bottom, "descriptor macro")):
+        found = [name for name in boxes if design.components[name][0] == master]
+        if len(found) != 1:
+            report.check(label, False, f"{len(found)} found")
+            continue
+        box = boxes[found[0]]
+        against = min(abs(box[3] - edge), abs(box[1] - edge)) < 0.1
+        report.check(label, ORIENTATIONS.get(design.components[found[0]][3]) == "R0" and against
+                     and abs((box[0] + box[2]) / 2 - centre) < 0.1,
+                     f"{found[0]} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), upright against the spine edge at the centre")
+
+    x_min, y_min, x_max, y_max = design.die
+    sides = {"wr_": ("west", lambda x, y: abs(x - x_min) < 0.5 and spine_bottom < y < spine_top, ["M4", "M6"]),
+             "rd_": ("east", lambda x, y: abs(x - x_max) < 0.5 and spine_bottom < y < spine_top, ["M4", "M6"])}
+    south = ("south", lambda x, y: abs(y - y_min) < 0.5 and channel_left < x < channel_right, ["M5", "M7"])
+    misplaced = []
+    for name, pin in design.pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        side, inside, layers = sides.get(name[:3], south)
+        if not pin["places"] or not all(inside(x, y) for x, y in pin["places"]) or not set(pin["layers"]) <= set(layers):
+            misplaced.append(f"{name} (wanted {side})")
+    report.check("pin sides", not misplaced,
+                 "write port west, read port east, the rest south at the channel"
+                 + (f"; {len(misplaced)} misplaced, such as {misplaced[0]}" if misplaced else ""))
+
+
+def check_chains(report, design, settings):
+    """Follows each chain from its scan_in port through SI and QN to scan_out."""
+    loads, net_of = {}, {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            loads.setdefault(net, []).append((inst, pin))
+            net_of[(inst, pin)] = net
+    masters = {name: component[0] for name, component in design.components.items()}
+    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    passing = ("BUF", "INV", "HB", "CKINV")
+
+    def reached(net, wanted):
+        """Pins that wanted() accepts on this net or behind buffers and inverters on it."""
+        found, frontier, visited = [], [net], set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in loads.get(current, []):
+                if wanted(inst, pin):
+                    found.append((inst, pin))
+                elif pin == "A" and masters.get(inst, "").startswith(passing):
+                    frontier.append(net_of.get((inst, "Y")))
+        return found
+
+    def scan_out_behind(inst):
+        return [p for i, p in reached(net_of.get((inst, "Y")), lambda i, p: i == "PIN") if p.startswith("scan_out[")]
+
+    def next_link(inst, pin):
+        return (inst in flops and pin == "SI") or (masters.get(inst, "").startswith("DLL") and pin == "D")
+
+    expected = int(settings["LAS_SCAN_CHAINS"])
+    chains, problems, seen = [], [], set()
+    for port in sorted((p for p in design.pins if p.startswith("scan_in[")), key=index_of):
+        net = net_of.get(("PIN", port))
+        length, last, ended = 0, "", []
+        for _step in range(len(flops) + 100):
+            links = reached(net, next_link)
+            if not links:
+                gates = [i for i, p in reached(net, lambda i, p: masters.get(i, "").startswith("AND2"))
+                         if scan_out_behind(i)]
+                ended = scan_out_behind(gates[0]) if len(gates) == 1 else []
+                break
+            if len(links) > 1:
+                problems.append(f"{port} forks after {last or port}")
+                break
+            inst, pin = links[0]
+            if pin == "D":
+                net = net_of.get((inst, "Q"))
+                continue
+            if inst in seen:
+                problems.append(f"{inst} on two chains")
+                break
+            seen.add(inst)
+            length += 1
+            last = inst
+            net = net_of.get((inst, "QN"))
+        if length == 0:
+            continue
+        if ended != [port.replace("scan_in", "scan_out")]:
+            problems.append(f"{port} does not end on its scan_out")
+        elif "sync_stage1" in last:
+            problems.append(f"{port} ends on a synchronizer's first stage, {last}")
+        chains.append(length)
+    report.check("chain count", len(chains) == expected, f"{len(chains)} chains, the plan has {expected}")
+    report.check("chain length", bool(chains) and max(chains) <= CHAIN_LIMIT and max(chains) - min(chains) <= 1,
+                 f"{min(chains, default=0)} to {max(chains, default=0)} flops, at most {CHAIN_LIMIT} and balanced")
+    report.check("chain cover", len(seen) == len(flops) and not problems,
+                 f"{len(seen)} of {len(flops)} scan flops on a chain" + (f"; {problems[:3]}" if problems else ""))
+    unscanned = [name for name, master in masters.items()
+                 if master.startswith("DFF") and not master.startswith("DFFASRHQN")]
+    report.check("scan flops", not unscanned, f"{len(unscanned)} registers left without scan"
+                 + (f", such as {unscanned[0]}" if unscanned else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=("las_part", "las_top"))
+    parser.add_argument("def_file")
+    parser.add_argument("--config", required=True, help="the level's flow configuration")
+    parser.add_argument("--limits", required=True, help="the level's locked limits")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with every master")
+    args = parser.parse_args()
+
+    design = Def(args.def_file)
+    sizes, classes = read_lef_sizes(args.lef)
+    settings = read_config(args.config)
+    limits = tomllib.loads(Path(args.limits).read_text())
+    report = Report()
+    if args.level == "las_part":
+        check_utilization(report, design, sizes, classes, settings)
+        check_part_floorplan(report, design, sizes, classes, settings)
+    else:
+        check_top_floorplan(report, design, sizes, classes, settings)
+    check_layers(report, design, settings, limits)
+    check_chains(report, design, settings)
+    print(f"{report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
