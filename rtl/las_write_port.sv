@@ -37,6 +37,9 @@ module las_write_port
 
   logic            ready;
   logic            accept;
+  logic [7:0]      local_valid;
+  logic [47:0]     local_handle;
+  logic [23:0]     local_wave;
   logic [7:0]      page_match;
   logic            page_hit;
   logic [2:0]      page_found;
@@ -62,10 +65,26 @@ module las_write_port
   assign wr_ready = ready && rst_n;
   assign accept = wr_valid && wr_ready;
 
+  // The owner table lives at the spine centre. A copy at the west end, one cycle
+  // behind, keeps the compare beside the pins; an open or retire completes many
+  // cycles later on the register port, and a retire drains the staged beats anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_valid <= '0;
+    end else begin
+      local_valid <= owner_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    local_handle <= owner_handle;
+    local_wave <= owner_wave;
+  end
+
   // owner table lookup on the pins
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
-      page_match[page] = owner_valid[page] && owner_handle[6*page +: 6] == wr_handle && owner_wave[3*page +: 3] == wr_wave;
+      page_match[page] = local_valid[page] && local_handle[6*page +: 6] == wr_handle && local_wave[3*page +: 3] == wr_wave;
     end
   end
 
@@ -154,8 +173,9 @@ module las_write_port
   end
 
   // ready for the next cycle
-  // only the last gate sees the pins: the beat accepted now takes a credit unless it is dropped
-  assign credit_ok = (&two_credits) || ((&one_credit) && !(accept && page_hit));
+  // A beat accepted now is counted as taking a credit even when it is dropped, so
+  // the owner compare stays off this path; a dropped beat costs at most one cycle.
+  assign credit_ok = (&two_credits) || ((&one_credit) && !accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
