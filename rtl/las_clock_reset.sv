@@ -34,7 +34,6 @@ module las_clock_reset (
   // core domain reset
   logic core_rst_n_sync;
   logic core_scan_mode;
-  logic core_scan_previous;
   logic core_bist_previous;
   logic core_reset_request;
   logic [2:0] core_hold_count;
@@ -54,12 +53,13 @@ module las_clock_reset (
   );
 
   always_ff @(posedge clk_core) begin
-    core_scan_previous <= core_scan_mode;
     core_bist_previous <= bist_select;
   end
 
+  // Shift mode holds both domains in reset, so that leaving it resets them. The
+  // synchronized copy ends the reset after the clock has returned to functional.
   assign core_reset_request = !core_rst_n_sync
-                            || (core_scan_previous && !core_scan_mode)
+                            || core_scan_mode
                             || (core_bist_previous && !bist_select);
 
   // hold the internal reset for at least four cycles after the last request
@@ -97,7 +97,6 @@ module las_clock_reset (
   // register domain reset
   logic reg_rst_n_sync;
   logic reg_scan_mode;
-  logic reg_scan_previous;
   logic reg_reset_request;
   logic [2:0] reg_hold_count;
 
@@ -114,11 +113,7 @@ module las_clock_reset (
     .data_out(reg_scan_mode)
   );
 
-  always_ff @(posedge clk_reg) begin
-    reg_scan_previous <= reg_scan_mode;
-  end
-
-  assign reg_reset_request = !reg_rst_n_sync || (reg_scan_previous && !reg_scan_mode);
+  assign reg_reset_request = !reg_rst_n_sync || reg_scan_mode;
 
   always_ff @(posedge clk_reg) begin
     if (reg_reset_request) begin

@@ -57,6 +57,7 @@ module las_regport (
 
   // core side
   core_state_t core_state;
+  logic        request_held;
   logic        acknowledge_level;
   logic        core_busy;
   logic [31:0] response_data;
@@ -155,6 +156,16 @@ module las_regport (
     end
   end
 
+  // A request that was raised before a core reset and is still raised after it may
+  // have been executed, so it is answered without executing it. One raised while the
+  // core was in reset (the reg side sees the reset late) is executed normally.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_held <= request_held && core_request;
+    else
+      request_held <= core_request;
+  end
+
   // core side handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +197,7 @@ module las_regport (
           end
         end
         default: begin
-          if (core_request) begin
+          if (core_request && request_held) begin
             acknowledge_level <= 1'b1;
             core_state <= CORE_ACKED;
           end else begin

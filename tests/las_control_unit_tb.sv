@@ -940,7 +940,26 @@ module las_control_unit_tb;
     if (launch_valid)
       fail("launch valid after reset");
     wait (reg_ready);
-    command(alloc_word(8'h60, 3'd1, 8'h00), OK, value[0] ? 6'd1 : 6'd0, 3'd0);
+    command(alloc_word(8'h60, 3'd1, 8'h00), OK, 6'd0, 3'd0);
+
+    // a command offered as a core reset starts, before the reg side can see it, is
+    // executed once after the reset
+    wait (reg_ready);
+    @(negedge reg_clk);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        core_cycles(14);
+        core_rst_n = 1'b1;
+      end
+      begin
+        reg_offer(1'b1, COMMAND_ADDRESS, alloc_word(8'h70, 3'd1, 8'h00));
+        if (core_up)
+          fail("the offer did not meet the core reset");
+      end
+    join
+    expect_register(STATUS_ADDRESS, {16'b0, 4'd1, 3'd0, 6'd0, OK});
+    expect_register(HANDLES_LO_ADDRESS, 32'h1);
   endtask
 
   task automatic test_tap();
