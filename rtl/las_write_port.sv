@@ -183,16 +183,18 @@ module las_write_port
       credit_wait <= 1'b0;
     end else begin
       ready <= credit_ok && !block;
-      credit_wait <= !credit_ok && !block;
+      credit_wait <= (!credit_ok || block) && !credits_full;
     end
   end
 
   // read-starvation bound
+  // Counted whenever staged beats are outstanding and the port is not ready, so a
+  // retire that waits for the staging buffers to drain also gets its read bubbles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starve_count <= '0;
       credit_starved <= 1'b0;
-    end else if (credit_wait && !block) begin
+    end else if (credit_wait) begin
       starve_count <= starve_count + 3'd1;
       credit_starved <= starve_count == 3'd7;
     end else begin
