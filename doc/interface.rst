@@ -224,10 +224,12 @@ to ``8k+7`` of ``A`` in ``rd_resp_data[511:0]`` (word ``8k+i`` at
 after), while memory test is selected, while ``scan_mode`` is 1, in the
 cycle after a conflicting pair, for one cycle for each ``ALLOC`` or ``OPEN``
 command (the command uses the descriptor and page-table macros), and for
-one cycle whenever the write port has been held not ready for lack of
-credits for 8 cycles in a row. The last rule bounds how long reads can
-starve writes: the bubble frees every bank four cycles later, so the oldest
-staged beat drains.
+one cycle whenever the write port has been not ready for 8 cycles in a row
+while staged beats are outstanding (for lack of credits, or during a
+retire). The last rule bounds how long reads can starve writes: the bubble
+frees every bank four cycles later, so the oldest staged beat drains. Under
+reads that keep hitting the same banks a beat is therefore accepted at
+least every 16 cycles.
 
 Launch port
 -----------
@@ -269,11 +271,11 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
    * - 0x08
      - ``STATUS``
      - RO
-     - last command: [2:0] result, [8:3] handle, [11:9] page, [15:12] opcode; 0 after reset
+     - last command: [2:0] result, [8:3] handle (the new handle for ``ALLOC``, else the command's), [11:9] page (for a successful ``OPEN``), [15:12] opcode; 0 after reset
    * - 0x0C
      - ``ERRORS``
      - RO, write clears
-     - [15:0] write beats dropped, [31:16] reads answered with zeros; both saturate
+     - [15:0] write beats dropped, [31:16] reads answered with zeros; each saturates at 0xFFFF
    * - 0x10
      - ``PAGES``
      - RO
@@ -345,15 +347,18 @@ only behind them, because the macros keep their contents through a reset and
 memory test overwrites them.
 
 Retire holds ``wr_ready`` low until every partition's staging buffer is
-empty and at least 8 cycles have passed, and completes after that. A read
-accepted before the retire returns the old data; one accepted after it
-returns zeros.
+empty and at least 8 cycles have passed, and completes after that. The
+command takes effect in the core domain some cycles after the register port
+accepts it: a read accepted before the register port accepted the retire
+returns the old data, one accepted after the retire completed returns zeros,
+and one accepted in between returns either.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
-``0101``). ``jtag_tdo`` changes on the falling edge of ``jtag_tck``.
+``0101``). ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0
+outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +386,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
      - captures 0
 
 Fail bit ``8 p + b`` is bank ``b`` of partition ``p``; bit 32 is the
-page-table macro and bit 33 the descriptor macro.
+page-table macro and bit 33 the descriptor macro. ``MBIST_STATUS`` is
+captured from the core domain through synchronizers; the fail bits are
+stable once done is set.
 
 Setting select puts the store into memory-test mode: the write and read
 ports are not ready and the macros belong to the test engines. A rising run
@@ -435,9 +442,9 @@ the TAP asynchronously, so it works with ``jtag_tck`` stopped.
    * - reset
      - effect
    * - core alone
-     - Clears the descriptor-valid flags, owner table, free-page list, completion bits, scoreboard, credits, error counters, the read pipeline and the partitions' staging. Write, read and launch ports are idle until four cycles after it ends. A register command in flight is executed at most once and its transaction completes (a read then returns 0).
+     - Clears the descriptor-valid flags, owner table, free-page list, completion bits, scoreboard, credits, error counters, the read pipeline and the partitions' staging. Write, read and launch ports are idle until four cycles after it ends. A register command in flight is executed at most once and its transaction completes: one whose request was raised before the reset is answered without being executed (a read then returns 0), one raised while the core was in reset is executed after it.
    * - register port alone
-     - Drops the transaction in flight without a response; a command that the core already executed stays done. The core domain is not disturbed.
+     - Drops the transaction in flight without a response; a command that the core already executed stays done. The core domain is not disturbed. The internal reset acts within four ``reg_clk`` edges of ``reg_rst_n`` falling; a response due in that window may still appear.
    * - TAP alone
      - Selects ``IDCODE`` and clears ``MBIST_CONTROL``. If memory test was selected, that deselects it and so applies the core reset; otherwise nothing else changes.
    * - leaving shift

@@ -159,10 +159,11 @@ Read priority and starvation. A bank read has priority over a staged write.
 Reads that keep hitting the same banks (vertices 0 and 1 of group 0 every
 cycle use banks 0, 1, 4 and 5 in every partition, and every beat needs four
 consecutive banks) would starve the write port. When the write port has
-been held not ready for lack of credits for 8 cycles in a row, the read port
-holds ``rd_ready`` low for one cycle; the bubble reaches the banks four
-cycles later and every bank then takes its oldest staged word, so the
-oldest entry drains and returns its credit.
+been not ready for 8 cycles in a row with staged beats outstanding (for
+lack of credits, or while a retire waits for the staging buffers to drain),
+the read port holds ``rd_ready`` low for one cycle; the bubble reaches the
+banks four cycles later and every bank then takes its oldest staged word,
+so the oldest entry drains and returns its credit.
 
 Clocks
 ------
