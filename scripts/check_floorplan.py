@@ -35,7 +35,9 @@ class Def:
             layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
             places = re.findall(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
             use = re.search(r"\+ USE (\w+)", block)
+            direction = re.search(r"\+ DIRECTION (\w+)", block)
             self.pins[name] = {
+                "direction": direction.group(1) if direction else "",
                 "layers": sorted({layer[0] for layer in layers}),
                 "places": [(self.um(x), self.um(y)) for x, y in places],
                 "use": use.group(1) if use else "SIGNAL"}
@@ -268,6 +270,28 @@ def check_chains(report, design, settings):
                     frontier.append(net_of.get((inst, "Y")))
         return found
 
+    drivers = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if (inst == "PIN" and design.pins.get(pin, {}).get("direction") == "INPUT") or pin in ("Y", "Q", "QN", "GCLK"):
+                drivers[net] = (inst, pin)
+
+    def clock_port(inst):
+        """The input port behind a register's clock, through buffers, inverters and clock gates."""
+        net = net_of.get((inst, "CLK"))
+        for _step in range(64):
+            inst, pin = drivers.get(net, (None, None))
+            if inst == "PIN":
+                return pin
+            master = masters.get(inst, "")
+            if master.startswith("ICG"):
+                net = net_of.get((inst, "CLK"))
+            elif master.startswith(passing):
+                net = net_of.get((inst, "A"))
+            else:
+                return None
+        return None
+
     def scan_out_behind(inst):
         return [p for i, p in reached(net_of.get((inst, "Y")), lambda i, p: i == "PIN") if p.startswith("scan_out[")]
 
@@ -312,8 +336,14 @@ def check_chains(report, design, settings):
                  f"{min(chains, default=0)} to {max(chains, default=0)} flops, at most {CHAIN_LIMIT} and balanced")
     report.check("chain cover", len(seen) == len(flops) and not problems,
                  f"{len(seen)} of {len(flops)} scan flops on a chain" + (f"; {problems[:3]}" if problems else ""))
+    # The TAP domain is not scanned: every flop on jtag_tck stays a plain flop.
+    tap_domain = {name for name, master in masters.items()
+                  if master.startswith(("DFF", "SDFH")) and clock_port(name) == "jtag_tck"}
+    scanned_tap = sorted(tap_domain & flops)
+    report.check("TAP domain", not scanned_tap, f"{len(scanned_tap)} flops on jtag_tck are scan flops"
+                 + (f", such as {scanned_tap[0]}" if scanned_tap else ""))
     unscanned = [name for name, master in masters.items()
-                 if master.startswith("DFF") and not master.startswith("DFFASRHQN")]
+                 if master.startswith("DFF") and not master.startswith("DFFASRHQN") and name not in tap_domain]
     report.check("scan flops", not unscanned, f"{len(unscanned)} registers left without scan"
                  + (f", such as {unscanned[0]}" if unscanned else ""))
 
