@@ -61,3 +61,20 @@ foreach entry $banks {
     [expr { min([$box xMax] + $keepout, [$core xMax]) }] \
     [expr { min([$box yMax] + $keepout, [$core yMax]) }]
 }
+
+# The pin channels are for the banks' own wiring and the hold buffers of their
+# inputs. Logic that global placement packs into them pulls the bank nets of
+# other pairs across the row on M6, the only free horizontal layer over the
+# banks, which overflows there. A soft blockage keeps global placement out and
+# still lets the repairs place hold buffers in the channels.
+foreach entry $banks {
+  lassign $entry index inst
+  if { $index % 2 != 0 } {
+    continue
+  }
+  set left [[$inst getBBox] xMax]
+  set right [[[lindex $banks [expr { $index + 1 }] 1] getBBox] xMin]
+  set blockage [odb::dbBlockage_create $block \
+    [expr { $left + $keepout }] [[$inst getBBox] yMin] [expr { $right - $keepout }] [$core yMax]]
+  $blockage setSoft
+}
