@@ -1,0 +1,167 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  `include "scan_chains.svh"
+
+  localparam real PERIOD = 10.0;
+  localparam real FIRST_EDGE = 20.0;
+
+  // inputs change and outputs are read this long after the chain's own edge
+  localparam real SETTLE = 1.0;
+
+  // a scan_out that moves later than this after its own edge was clocked by another phase
+  localparam real PHASE_WINDOW = 0.5;
+
+  logic [3:0] phase_clock = '0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  las_top dut (
+    .core_clk(1'b0),
+    .core_rst_n(1'b0),
+    .wr_valid(1'b0),
+    .wr_ready(),
+    .wr_handle(6'd0),
+    .wr_wave(3'd0),
+    .wr_slot(5'd0),
+    .wr_vertex_group(1'b0),
+    .wr_last(1'b0),
+    .wr_mask(16'd0),
+    .wr_data(1024'd0),
+    .rd_valid(1'b0),
+    .rd_ready(),
+    .rd_handle(6'd0),
+    .rd_wave(3'd0),
+    .rd_vertex_a(5'd0),
+    .rd_vertex_b(5'd0),
+    .rd_group(2'd0),
+    .rd_resp_valid(),
+    .rd_resp_data(),
+    .rd_launch_valid(),
+    .rd_launch_ready(1'b0),
+    .rd_launch_handle(),
+    .rd_launch_tag(),
+    .reg_clk(1'b0),
+    .reg_rst_n(1'b0),
+    .reg_valid(1'b0),
+    .reg_ready(),
+    .reg_write(1'b0),
+    .reg_addr(8'd0),
+    .reg_wdata(32'd0),
+    .reg_rdata_valid(),
+    .reg_rdata(),
+    .jtag_tck(1'b0),
+    .jtag_tms(1'b1),
+    .jtag_tdi(1'b0),
+    .jtag_trst_n(1'b0),
+    .jtag_tdo(),
+    .scan_mode(1'b1),
+    .scan_en(1'b1),
+    .scan_clk_phase0(phase_clock[0]),
+    .scan_clk_phase1(phase_clock[1]),
+    .scan_clk_phase2(phase_clock[2]),
+    .scan_clk_phase3(phase_clock[3]),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bit   pattern  [CHAINS][CYCLES + 1];
+  logic observed [CHAINS][CYCLES];
+  int   off_phase [CHAINS];
+  int   phases_done = 0;
+
+  // four phases of one 10 ns shift clock, 2.5 ns apart
+  for (genvar phase = 0; phase < 4; phase++) begin : g_phase
+    initial begin
+      #(FIRST_EDGE + 2.5 * phase);
+      repeat (CYCLES) begin
+        phase_clock[phase] = 1'b1;
+        #(PERIOD / 2);
+        phase_clock[phase] = 1'b0;
+        #(PERIOD / 2);
+      end
+    end
+
+    initial begin
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        @(posedge phase_clock[phase]);
+        #(SETTLE);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (CHAIN_PHASE[chain] == phase) begin
+            observed[chain][cycle] = scan_out[chain];
+            scan_in[chain] = pattern[chain][cycle + 1];
+          end
+        end
+      end
+      phases_done++;
+    end
+  end
+
+  // every change of a scan output must follow its own phase's rising edge
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_watch
+    always @(scan_out[chain]) begin
+      real offset;
+      if ($realtime > FIRST_EDGE) begin
+        offset = $realtime - FIRST_EDGE - 2.5 * CHAIN_PHASE[chain];
+        offset = offset - PERIOD * $floor(offset / PERIOD);
+        if (offset > PHASE_WINDOW)
+          off_phase[chain]++;
+      end
+    end
+  end
+
+  initial begin
+    int failed;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (pattern[chain, cycle])
+      pattern[chain][cycle] = $urandom_range(1);
+    for (int chain = 0; chain < CHAINS; chain++)
+      scan_in[chain] = pattern[chain][0];
+
+    wait (phases_done == 4);
+
+    // a flop inverts (SI to QN) and a lockup latch does not, so the chain
+    // inverts when it holds an odd number of flops
+    failed = 0;
+    $display("chain           phase  flops  lockups  inverts  compared  mismatches  unknown  off-phase  result");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int length;
+      bit inverts;
+      int compared;
+      int mismatches;
+      int unknown;
+      length = CHAIN_FLOPS[chain];
+      inverts = length % 2;
+      compared = 0;
+      mismatches = 0;
+      unknown = 0;
+      for (int cycle = length - 1; cycle < CYCLES; cycle++) begin
+        logic expected;
+        expected = pattern[chain][cycle - length + 1] ^ inverts;
+        compared++;
+        if ($isunknown(observed[chain][cycle]))
+          unknown++;
+        if (observed[chain][cycle] !== expected)
+          mismatches++;
+      end
+      if (mismatches != 0 || off_phase[chain] != 0 || length < 1 || length > 250)
+        failed++;
+      $display("%s  %5d  %5d  %7d  %7d  %8d  %10d  %7d  %9d  %s", CHAIN_NAME[chain], CHAIN_PHASE[chain],
+               length, CHAIN_LOCKUPS[chain], inverts, compared, mismatches, unknown, off_phase[chain],
+               (mismatches == 0 && off_phase[chain] == 0) ? "pass" : "FAIL");
+    end
+
+    if (failed == 0) begin
+      $display("SCAN SHIFT PASS %0d chains, %0d shift cycles", CHAINS, CYCLES);
+    end else begin
+      $display("SCAN SHIFT FAIL %0d of %0d chains", failed, CHAINS);
+      $error("%0d chains failed", failed);
+    end
+    $finish;
+  end
+
+endmodule
