@@ -20,6 +20,7 @@
     "rtl/las_read_port.sv",
     "rtl/las_alloc.sv",
     "rtl/las_scoreboard.sv",
+    "rtl/las_launch_buffer.sv",
     "rtl/las_regport.sv",
     "rtl/las_regs.sv",
     "rtl/las_tap.sv",

@@ -35,6 +35,7 @@ module las_scoreboard
   input  logic        block,
   output logic        launch_valid,
   input  logic        launch_ready,
+  input  logic        launch_taken,
   output logic [5:0]  launch_handle,
   output logic [5:0]  launch_tag
 );
@@ -274,13 +275,13 @@ module las_scoreboard
     end
   end
 
-  // pending waves, counted until the launch is taken
+  // pending waves, counted until the launch port takes them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_count <= '0;
-    end else if (enq_valid && !(launch_valid && launch_ready)) begin
+    end else if (enq_valid && !launch_taken) begin
       pending_count <= pending_count + 5'd1;
-    end else if (!enq_valid && launch_valid && launch_ready) begin
+    end else if (!enq_valid && launch_taken) begin
       pending_count <= pending_count - 5'd1;
     end
   end

@@ -62,6 +62,10 @@ module las_top
   logic            core_rst_n_int;
   logic            reg_rst_n_int;
   logic            part_rst_n;
+  logic            launch_valid;
+  logic            launch_ready;
+  logic [5:0]      launch_handle;
+  logic [5:0]      launch_tag;
   logic            core_up;
   logic            port_block;
   logic            bist_select;
@@ -291,10 +295,25 @@ module las_top
     .completion_select(completion_select),
     .completion_mask(completion_mask),
     .block(port_block),
-    .launch_valid(rd_launch_valid),
-    .launch_ready(rd_launch_ready),
-    .launch_handle(rd_launch_handle),
-    .launch_tag(rd_launch_tag)
+    .launch_valid(launch_valid),
+    .launch_ready(launch_ready),
+    .launch_taken(rd_launch_valid && rd_launch_ready),
+    .launch_handle(launch_handle),
+    .launch_tag(launch_tag)
+  );
+
+  // launch port at the east end
+  las_launch_buffer u_launch_buffer (
+    .clk(clk_core),
+    .rst_n(core_rst_n_int),
+    .in_valid(launch_valid),
+    .in_ready(launch_ready),
+    .in_handle(launch_handle),
+    .in_tag(launch_tag),
+    .out_valid(rd_launch_valid),
+    .out_ready(rd_launch_ready),
+    .out_handle(rd_launch_handle),
+    .out_tag(rd_launch_tag)
   );
 
   // register port and core-side registers
