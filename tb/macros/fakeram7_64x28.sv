@@ -23,7 +23,7 @@ module fakeram7_64x28 (
         if (path[j] == "[")
           j++;
         if (path[j] >= "0" && path[j] <= "9")
-          return path[j] - "0";
+          return int'(path[j]) - 48;
       end
     end
     return -1;
