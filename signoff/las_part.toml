@@ -22,6 +22,15 @@ sdc = ["constraints/las_part_bist.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# the top's macros, for the bench, which tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
 # spine budgets, derived from the top's paths in the functional constraints
 [[timing.port]]
 name = "*"
