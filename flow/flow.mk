@@ -16,16 +16,33 @@ PNR_MAKE_VARIABLES ?=
 LAYOUT_VIEWER ?= openroad
 
 las_part_NETLIST ?= $(BUILD_DIR)/las_part/synth/las_part.v
-las_part_SDC ?= $(BUILD_DIR)/las_part/synth/las_part.sdc
 las_top_NETLIST ?= $(BUILD_DIR)/las_top/synth/las_top.v
-las_top_SDC ?= $(BUILD_DIR)/las_top/synth/las_top.sdc
+
+# The layout's constraints leave scan_en free (constraints/NAME_flow.sdc). The
+# flow reads them through a one-line file in its results, so that the files
+# they source are found beside them.
+las_part_SDC ?= $(PROJECT_DIR)/constraints/las_part_flow.sdc
+las_top_SDC ?= $(PROJECT_DIR)/constraints/las_top_flow.sdc
+las_part_SDC_PARTS = $(wildcard $(PROJECT_DIR)/constraints/las_part/*.sdc)
+las_top_SDC_PARTS = $(wildcard $(PROJECT_DIR)/constraints/las_top/*.sdc)
 
 PART_ABSTRACT_DIR = $(BUILD_DIR)/las_part/abstract
 PART_ABSTRACT = $(PART_ABSTRACT_DIR)/las_part.lef $(PART_ABSTRACT_DIR)/las_part_slow.lib \
   $(PART_ABSTRACT_DIR)/las_part_fast.lib
 
-# step, the step before it, the stage whose settings it reads, and the
-# copies that the flow makes after it
+# views of the routed partition, which the top and sign-off read
+PART_VIEWS_DIR = $(BUILD_DIR)/las_part/views
+PART_VIEWS = $(PART_VIEWS_DIR)/las_part.lef $(PART_VIEWS_DIR)/las_part_slow.lib \
+  $(PART_VIEWS_DIR)/las_part_fast.lib $(PART_VIEWS_DIR)/las_part_typical.lib
+PART_GDS = $(BUILD_DIR)/las_part/final/las_part.gds
+
+# The top reads the routed partition's views, or with PART_IMPORT=abstract
+# the placed partition's abstract while the partition is still being routed.
+PART_IMPORT ?= views
+PART_IMPORT_DIR = $(if $(filter abstract,$(PART_IMPORT)),$(PART_ABSTRACT_DIR),$(PART_VIEWS_DIR))
+
+# step, the step before it, the stage whose settings it reads (spaces written
+# as underscores), and the copies that the flow makes after it
 STEP_CHAIN = \
   2_1_floorplan:1_synth:floorplan: \
   2_2_floorplan_macro:2_1_floorplan:floorplan: \
@@ -35,7 +52,12 @@ STEP_CHAIN = \
   3_2_place_iop:3_1_place_gp_skip_io:placement: \
   3_3_place_gp:3_2_place_iop:placement: \
   3_4_place_resized:3_3_place_gp:placement: \
-  3_5_place_dp:3_4_place_resized:placement:do-3_place,do-3_place.sdc
+  3_5_place_dp:3_4_place_resized:placement:do-3_place,do-3_place.sdc \
+  4_1_cts:3_5_place_dp:clock_tree:do-4_cts \
+  5_1_grt:4_1_cts:routing: \
+  5_2_route:5_1_grt:routing: \
+  5_3_fillcell:5_2_route:routing:do-5_route.sdc \
+  6_1_fill:5_4_eco:final_report:do-6_1_fill.sdc,do-6_final.sdc
 
 # scripts read by each step besides the configuration
 las_part_2_1_floorplan_SCRIPTS = las_part/pins.tcl common/pin_util.tcl common/scan_swap.tcl
@@ -48,14 +70,20 @@ las_top_2_2_floorplan_macro_SCRIPTS = las_top/macros.tcl
 las_top_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
 las_top_2_4_floorplan_pdn_SCRIPTS = las_top/pdn.tcl common/supplies.tcl
 las_top_3_1_place_gp_skip_io_SCRIPTS = common/scan_stitch.tcl common/scan_enable_tree.tcl common/supplies.tcl
+las_part_4_1_cts_SCRIPTS = common/post_cts.tcl
+las_top_4_1_cts_SCRIPTS = common/post_cts.tcl las_top/macro_clocks.tcl
 
-# the abstract of the placed partition takes the place of its views at the top
-las_top_IMPORT_FILES = $(PART_ABSTRACT)
+# ECO scripts on the routed database, in name order: those of every level,
+# then the level's own
+eco_scripts = $(sort $(wildcard $(FLOW_DIR)/common/eco_*.tcl)) $(sort $(wildcard $(FLOW_DIR)/$(1)/eco_*.tcl))
+
+las_top_IMPORT_FILES = $(PART_IMPORT_DIR)/las_part.lef $(PART_IMPORT_DIR)/las_part_slow.lib \
+  $(PART_IMPORT_DIR)/las_part_fast.lib
 
 # section of a level's configuration: the lines before the first stage
 # heading, or those under one stage heading
 config_section = awk -v want='$(2)' \
-  '/^\# (floorplan|placement|clock tree|routing|final report)$$/ { section = substr($$0, 3); next } \
+  '/^\# (floorplan|placement|clock tree|routing|eco|final report)$$/ { section = substr($$0, 3); next } \
    section == want' $(FLOW_DIR)/$(1)/config.mk
 
 # Rewrite a stamp only when the content behind it changed, so that a step
@@ -77,16 +105,17 @@ $(1)_MAKE = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/pnr) NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) SDC_FILE=$$(abspath $$($(1)_SDC)) \
   LAS_SCAN_CHAIN_FILE=$(abspath $(BUILD_DIR)/$(1)/scan_chains.txt) \
-  PART_ABSTRACT_DIR=$(abspath $(PART_ABSTRACT_DIR)) \
-  $$(PNR_MAKE_VARIABLES)
+  PART_ABSTRACT_DIR=$(abspath $(PART_IMPORT_DIR)) PART_GDS=$(abspath $(PART_GDS)) \
+  $$($(1)_PNR_MAKE_VARIABLES) $$(PNR_MAKE_VARIABLES)
 
-$(BUILD_DIR)/$(1)/stamps/1_synth: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_IMPORT_FILES) flow_always
+$(BUILD_DIR)/$(1)/stamps/1_synth: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_SDC_PARTS) $$($(1)_IMPORT_FILES) \
+    $(FLOW_DIR)/common/wire_rc.tcl flow_always
 	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),))
 
 $(BUILD_DIR)/$(1)/steps/1_synth.def: $(BUILD_DIR)/$(1)/stamps/1_synth
 	@mkdir -p $$($(1)_RESULTS) $$(dir $$@)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
-	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	echo "source $$(abspath $$($(1)_SDC))" > $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$($(1)_MAKE) do-1_synth
 	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def_1_synth \
 	  ODB_FILE=$$($(1)_RESULTS)/1_synth.odb DEF_FILE=$$(abspath $$@)
@@ -98,7 +127,7 @@ define step_rules
 $(BUILD_DIR)/$(1)/stamps/$(2): $(BUILD_DIR)/$(1)/steps/$(3).def \
     $(addprefix $(FLOW_DIR)/,$($(1)_$(2)_SCRIPTS)) flow_always
 	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
-	  $$(call config_section,$(1),$(4)); $$(call config_section,$(1),routing))
+	  $$(call config_section,$(1),$(subst _, ,$(4))); $$(call config_section,$(1),routing))
 
 $(BUILD_DIR)/$(1)/steps/$(2).def: $(BUILD_DIR)/$(1)/stamps/$(2)
 	@mkdir -p $$(dir $$@)
@@ -107,9 +136,36 @@ $(BUILD_DIR)/$(1)/steps/$(2).def: $(BUILD_DIR)/$(1)/stamps/$(2)
 	  ODB_FILE=$$($(1)_RESULTS)/$(2).odb DEF_FILE=$$(abspath $$@)
 endef
 
+# The ECO stage runs the ECO scripts on the routed and filled database and
+# stands in for it (5_route.odb) from then on; with no script it is a copy.
+define eco_rules
+$(BUILD_DIR)/$(1)/stamps/5_4_eco: $(BUILD_DIR)/$(1)/steps/5_3_fillcell.def $(FLOW_DIR)/common/eco.tcl \
+    $(call eco_scripts,$(1)) flow_always
+	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
+	  $$(call config_section,$(1),eco); $$(call config_section,$(1),routing))
+
+$(BUILD_DIR)/$(1)/steps/5_4_eco.def: $(BUILD_DIR)/$(1)/stamps/5_4_eco
+	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SCRIPTS="$(call eco_scripts,$(1))"
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/common/write_def.tcl RUN_LOG_NAME_STEM=write_def_5_4_eco \
+	  ODB_FILE=$$($(1)_RESULTS)/5_4_eco.odb DEF_FILE=$$(abspath $$@)
+
+# final database, DEF and netlist, with the flow's own report of each corner
+$(BUILD_DIR)/$(1)/stamps/6_report: $(BUILD_DIR)/$(1)/steps/6_1_fill.def \
+    $(FLOW_DIR)/common/layer_rc.tcl flow_always
+	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
+	  $$(call config_section,$(1),final report))
+
+$(BUILD_DIR)/$(1)/steps/6_report.def: $(BUILD_DIR)/$(1)/stamps/6_report
+	$$($(1)_MAKE) do-6_report
+	cp $$($(1)_RESULTS)/6_final.def $$@
+endef
+
 comma = ,
 $(foreach level,las_part las_top,$(eval $(call level_rules,$(level))))
 $(foreach level,las_part las_top,$(foreach link,$(STEP_CHAIN),$(eval $(call step_rules,$(level),$(word 1,$(subst :, ,$(link))),$(word 2,$(subst :, ,$(link))),$(word 3,$(subst :, ,$(link))),$(word 4,$(subst :, ,$(link)))))))
+$(foreach level,las_part las_top,$(eval $(call eco_rules,$(level))))
 
 # level targets
 define level_targets
@@ -146,7 +202,86 @@ $(BUILD_DIR)/$(1)/placed.png: $(BUILD_DIR)/$(1)/placed.def $(FLOW_DIR)/common/pi
 	  DEF_FILE=$$(abspath $$<) IMAGE_FILE=$$(abspath $$@) QT_QPA_PLATFORM=offscreen
 endef
 
+# Routed levels. Each target rebuilds only what its inputs changed: the
+# stages before it, then its own step.
+define routed_targets
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1) final-$(1)
+cts-$(1): $(BUILD_DIR)/$(1)/steps/4_1_cts.def
+grt-$(1): $(BUILD_DIR)/$(1)/steps/5_1_grt.def
+route-$(1): $(BUILD_DIR)/$(1)/steps/5_3_fillcell.def
+eco-$(1): $(BUILD_DIR)/$(1)/steps/5_4_eco.def
+gds-$(1): $(BUILD_DIR)/$(1)/final/$(1).gds
+final-$(1): $(BUILD_DIR)/$(1)/final/$(1).def $(BUILD_DIR)/$(1)/final/$(1).gds \
+  $(BUILD_DIR)/$(1)/final/$(1).v $(BUILD_DIR)/$(1)/final/$(1).rpt $(BUILD_DIR)/$(1)/final/$(1).png
+
+$(BUILD_DIR)/$(1)/final/$(1).def: $(BUILD_DIR)/$(1)/steps/6_report.def
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(BUILD_DIR)/$(1)/final/$(1).v: $(BUILD_DIR)/$(1)/steps/6_report.def
+	@mkdir -p $$(dir $$@)
+	cp $$($(1)_RESULTS)/6_final.v $$@
+
+# The GDS is streamed from the final DEF with the cells' and the partition's
+# layouts. The platform's layer map already puts pin shapes on the pin
+# datatype that the decks read, so they need no copy.
+$(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/steps/6_report.def $$($(1)_GDS_IMPORTS)
+	@mkdir -p $$(dir $$@)
+	rm -f $$($(1)_RESULTS)/6_1_merged.gds $$($(1)_RESULTS)/6_final.gds
+	$$($(1)_MAKE) do-gds
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+$(BUILD_DIR)/$(1)/final/$(1).rpt: $(BUILD_DIR)/$(1)/steps/6_report.def $(FLOW_DIR)/common/report_final.tcl
+	@mkdir -p $$(dir $$@)
+	$$($(1)_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final_slow REPORT_FILE=$$(abspath $$@).slow
+	$$($(1)_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final_fast REPORT_FILE=$$(abspath $$@).fast
+	cat $$@.slow $$@.fast > $$@
+
+$(BUILD_DIR)/$(1)/final/$(1).png: $(BUILD_DIR)/$(1)/final/$(1).def $(FLOW_DIR)/common/picture.tcl
+	$$($(1)_MAKE) run OPENROAD_EXE=$$(shell command -v $(LAYOUT_VIEWER)) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  DEF_FILE=$$(abspath $$<) IMAGE_FILE=$$(abspath $$@) QT_QPA_PLATFORM=offscreen
+endef
+
+# The gcells that global routing leaves over capacity, after its repairs,
+# drawn over the level's macros.
+define congestion_targets
+.PHONY: congestion-$(1)
+congestion-$(1): $(BUILD_DIR)/$(1)/congestion.png
+
+$(BUILD_DIR)/$(1)/congestion.png: $(BUILD_DIR)/$(1)/steps/5_1_grt.def $(PROJECT_DIR)/scripts/congestion_map.py
+	klayout -zz -r $(PROJECT_DIR)/scripts/congestion_map.py -rd def_file=$$< \
+	  -rd report=$(abspath $(BUILD_DIR)/$(1)/pnr)/reports/asap7/$(1)/base/congestion_post_recover_power.rpt \
+	  -rd lef="$$($(1)_MACRO_LEFS)" -rd out=$$@
+endef
+
+las_part_MACRO_LEFS = $(PLATFORM_LEF_DIR)/fakeram_256x64.lef
+las_top_MACRO_LEFS = $(PLATFORM_LEF_DIR)/fakeram7_256x32.lef $(PLATFORM_LEF_DIR)/fakeram7_64x28.lef \
+  $(PART_IMPORT_DIR)/las_part.lef
+
 $(foreach level,las_part las_top,$(eval $(call level_targets,$(level))))
+$(foreach level,las_part las_top,$(eval $(call routed_targets,$(level))))
+$(foreach level,las_part las_top,$(eval $(call congestion_targets,$(level))))
+
+las_top_GDS_IMPORTS = $(PART_GDS)
+
+# Views of the routed partition for the top and sign-off: the LEF abstract
+# and one Liberty model a corner, each corner in its own session, from
+# constraints with both clocks live and no driving cells.
+.PHONY: views-las_part
+views-las_part: $(PART_VIEWS)
+
+$(PART_VIEWS) &: $(BUILD_DIR)/las_part/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
+    $(PROJECT_DIR)/constraints/las_part_views.sdc $(las_part_SDC_PARTS)
+	@mkdir -p $(PART_VIEWS_DIR)
+	$(las_part_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=1
+	$(las_part_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=0
+	$(las_part_MAKE) run CORNERS=typical RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=0
 
 # Views of the placed partition for the top, one corner a session, from
 # the SDC without its driving cells: with several corners loaded every view

@@ -274,6 +274,8 @@ foreach tree [dict keys $trees] {
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffers {}
 set chain_file [open $::env(LAS_SCAN_CHAIN_FILE) w]
 puts $chain_file "# written by the scan stitch of the placement flow; every flop inverts"
 puts $chain_file "# (SI to QN), lockup latches do not, and scan_out is the last QN AND scan_mode"
@@ -339,16 +341,26 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       odb::dbInst_destroy $tie_inst
     }
   }
+  # The gate drives its port through a buffer of its own, because the port
+  # buffering of the flow passes over a net that case analysis holds.
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect [output_net [lindex $previous 0] QN]
   [$gate findITerm B] connect $scan_mode
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
   lassign [center [lindex $previous 0]] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $port_buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  lappend port_buffers "scan_out_buffer_$index"
   puts $chain_file "chain $index $position scan_out [$out_bterm getName] -"
 }
 close $chain_file
+set_dont_touch [get_cells $port_buffers]
 
 set lengths {}
 foreach members $chains {

@@ -14,6 +14,8 @@ export ADDITIONAL_LIBS = $(bank_lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank_lib)
 # cells alone at the typical corner, for the drop estimate
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+# cells and banks at the typical corner, for the partition's typical view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(bank_lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_lib)
 
 # The platform assigns DONT_USE_CELLS after this file is read, so the full
@@ -23,6 +25,9 @@ export DONT_USE_CELLS
 
 # the SDC is sourced again after the clock tree, when SDC_FILE is gone
 export LAS_SDC = $(SDC_FILE)
+
+# wire values of the estimates before extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
 
 # floorplan
 #

@@ -22,6 +22,9 @@ export DONT_USE_CELLS
 
 export LAS_SDC = $(SDC_FILE)
 
+# wire values of the estimates before extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
+
 # floorplan
 #
 # Two partitions side by side with a channel of about 10 um, and a spine of
@@ -51,6 +54,7 @@ export LAS_SCAN_CHAINS = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/las_top/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # ps, as the SDC
@@ -62,3 +66,5 @@ export MAX_ROUTING_LAYER = M7
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/layer_rc.tcl
+# the partition's own layout, streamed into the top's
+export ADDITIONAL_GDS = $(PART_GDS)
