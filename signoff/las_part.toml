@@ -1,4 +1,5 @@
-include = "signoff/las_part.limits.toml"
+include = ["signoff/las_part.limits.toml", "signoff/las_part.power$load.toml"]
+name = "las_part$load"
 design = "designs/las_part.json"
 
 [files]
@@ -55,5 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the floorplan"
 
-[power]
-workload = "test=workload"
+# the functional load by default; -D load=-shift gives the shift load
+[vars]
+load = ""

@@ -1,4 +1,5 @@
-include = "signoff/las_top.limits.toml"
+include = ["signoff/las_top.limits.toml", "signoff/las_top.power$load.toml"]
+name = "las_top$load"
 design = "designs/las_top.json"
 patience = 4
 
@@ -50,5 +51,6 @@ from = ["core_rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset has no clock outside and enters through its two-flop synchronizer"
 
-[power]
-workload = "test=workload"
+# the functional load by default; -D load=-shift gives the shift load
+[vars]
+load = ""
