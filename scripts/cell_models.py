@@ -15,6 +15,7 @@ CELL_RE = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
 PIN_RE = re.compile(r"^\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)")
 GROUP_RE = re.compile(r"^\s*(ff|latch)\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)")
 ATTRIBUTE_RE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
 INSTANCE_RE = re.compile(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s+\\?\S+\s*\(")
 
 
@@ -215,7 +216,10 @@ def main():
 
     wanted = used_cells(args.netlist) | set(args.extra)
     cells = read_liberty(args.liberty, wanted)
-    missing = sorted(wanted - set(cells))
+
+    # fill, decap and tap cells have no signal pins and may have no Liberty
+    physical = sorted(name for name in wanted - set(cells) if name.startswith(PHYSICAL_ONLY))
+    missing = sorted(wanted - set(cells) - set(physical))
     if missing:
         sys.exit(f"no Liberty for {len(missing)} cells: {' '.join(missing[:10])}")
 
@@ -223,8 +227,10 @@ def main():
     for name in sorted(cells):
         text.append(model(cells[name]))
         text.append("")
+    for name in physical:
+        text.append(f"module {name} ();\nendmodule\n")
     Path(args.output).write_text("\n".join(text))
-    print(f"{len(cells)} cell models in {args.output}")
+    print(f"{len(cells)} cell models and {len(physical)} empty physical cells in {args.output}")
 
 
 if __name__ == "__main__":

@@ -179,8 +179,10 @@ FLAT_CASE := tests/cases/flat_timing_hold_uncertainty.sdc
 
 # sign-off's parasitics of a level at a corner, or those estimated from the placement
 FLAT_PARASITICS ?= signoff
-flat_spef = $(if $(filter estimated,$(FLAT_PARASITICS)),$(STAGE_DIR)/estimated_parasitics/$(1).spef,\
-	$(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef)
+estimated_spef = $(STAGE_DIR)/estimated_parasitics/$(1).spef
+signoff_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+flat_spef = $(if $(filter estimated,$(FLAT_PARASITICS)),$(estimated_spef),$(signoff_spef))
+flat_missing = parasitics of a sign-off run of each level; flat timing cannot run without them
 flat_clocks = $(if $(filter estimated,$(FLAT_PARASITICS)),ideal,propagated)
 
 # The clock gates' arcs lose their 'when' in a copy of the libraries, because an
@@ -204,8 +206,7 @@ endef
 # arguments: directory, modes, corners, further constraints
 define flat_timing
 	$(call require,$(TOP_NETLIST) $(PART_NETLIST),netlists of the $(CHECK_STAGE) stage)
-	$(call require,$(foreach corner,$(3),$(call flat_spef,las_top,$(corner)) $(call flat_spef,las_part,$(corner))),\
-	  parasitics of a sign-off run of each level; flat timing cannot run without them)
+	$(call require,$(foreach corner,$(3),$(call flat_spef,las_top,$(corner)) $(call flat_spef,las_part,$(corner))),$(flat_missing))
 	rm -rf $(1)
 	mkdir -p $(1)/liberty
 	@for lib in $(foreach corner,$(3),$(filter %SEQ_%,$(call cell_libs,$(corner)))); do \
@@ -213,7 +214,8 @@ define flat_timing
 	done
 	@$(foreach corner,$(3),$(foreach mode,$(2),$(call flat_session,$(1),$(mode),$(corner),$(4)))) true
 	@grep -v ' done$$' $(1)/summary.txt
-	@echo "netlists: $(TOP_NETLIST) with $(PART_NETLIST) in u_part0 to u_part3; parasitics: $(FLAT_PARASITICS), clocks $(flat_clocks)"
+	@echo "netlists: $(TOP_NETLIST) with $(PART_NETLIST) in u_part0 to u_part3"
+	@echo "parasitics ($(FLAT_PARASITICS)): $(sort $(foreach corner,$(3),$(call flat_spef,las_top,$(corner)) $(call flat_spef,las_part,$(corner)))); clocks $(flat_clocks)"
 endef
 
 # a session passes with every slack at or above zero and every loaded net annotated

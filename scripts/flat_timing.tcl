@@ -1,6 +1,3 @@
-# Flat timing of the top with its four partition copies: one mode at one corner
-# per session, with each level's parasitics read onto its own instances.
-
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -16,6 +13,7 @@ read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design las_top
 
+# each level's parasitics onto its own instances
 read_spef $::env(FLAT_TOP_SPEF)
 foreach copy {u_part0 u_part1 u_part2 u_part3} {
     read_spef -path $copy $::env(FLAT_PART_SPEF)

@@ -1,6 +1,5 @@
-# Parasitics estimated from a placed level, written as SPEF so that the flat
-# timing script can be tried before the routed levels exist. The figures that
-# follow from them are estimates of the placement, not sign-off figures.
+# These parasitics let flat timing be tried before the levels are routed. What
+# follows from them is an estimate of the placement, not a sign-off figure.
 
 foreach lef $::env(ESTIMATE_LEFS) {
     read_lef $lef

@@ -149,7 +149,7 @@ def clock_figures(path, layout):
     digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
     judged = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
     if digest not in judged.values():
-        raise Unreadable(f"{path} judged {', '.join(judged) or 'no DEF'}, not this {layout}")
+        raise Unreadable(f"the run in {path} judged another layout than {layout} ({', '.join(judged) or 'no DEF'})")
 
     def visit(node):
         if isinstance(node, dict):
