@@ -1,4 +1,4 @@
-include = ["signoff/las_top.limits.toml", "signoff/las_top.power$load.toml"]
+include = ["signoff/las_top.limits.toml", "signoff/las_top.power$load.toml", "signoff/las_top.bumps.toml"]
 name = "las_top$load"
 design = "designs/las_top.json"
 patience = 4
