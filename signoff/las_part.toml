@@ -19,6 +19,18 @@ sdc = ["constraints/las_part_shift.sdc"]
 name = "bist"
 sdc = ["constraints/las_part_bist.sdc"]
 
+# scan capture: one pulse of this copy's phase between shifts, with the
+# functional paths live (second review, case SR1)
+[[mode]]
+name = "capture"
+sdc = ["constraints/las_part_capture.sdc"]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
@@ -46,7 +58,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

@@ -20,6 +20,30 @@ sdc = ["constraints/las_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/las_top_bist.sdc"]
 
+# scan capture: one phase pulses between shifts, with the functional paths
+# live; the specification's shift clocks and budgets apply (second review, case SR1)
+[[mode]]
+name = "capture"
+sdc = ["constraints/las_top_capture.sdc"]
+
+[[timing.clock]]
+name = "scan_clk_phase*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = "jtag_tck"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
@@ -37,7 +61,7 @@ name = "las_part"
 lef = "build/las_part/views/las_part.lef"
 gds = "build/las_part/final/las_part.gds"
 lib = { slow = "build/las_part/views/las_part_slow.lib", fast = "build/las_part/views/las_part_fast.lib", typical = "build/las_part/views/las_part_typical.lib" }
-report = "build/signoff/las_part/report.json"
+report = "build/signoff/las_part$load/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
