@@ -1,0 +1,83 @@
+# local attribute store: RTL to GDS, checks and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+BUILD := build
+LEVELS := las_part las_top
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/protocol/model.mk
+
+# fragments with their own variables run as make files of their own
+SUBMAKE := $(MAKE) --no-print-directory -f
+
+.PHONY: help test ci bench bench-depth4 unit-benches checks signoff handoff
+
+help:
+	@echo "make test      the checks run on every landing (.ci/run)"
+	@echo "make bench     the testbench's runs on the RTL"
+	@echo "make signoff   both levels to GDS, then every sign-off run and the project's own checks"
+	@echo "make handoff   the hand-off views in build/handoff"
+	@echo "make model     the protocol models (outside CI)"
+
+# simulation
+bench:
+	$(SUBMAKE) tb/bench.mk bench
+
+bench-depth4:
+	$(SUBMAKE) tb/bench.mk bench-depth4
+
+unit-benches:
+	$(SUBMAKE) tests/part_unit.mk part-unit
+	$(SUBMAKE) tests/control_unit.mk control-unit
+	$(SUBMAKE) tests/top_smoke.mk top-smoke
+
+# checks run on every landing
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci-model ci-function ci-flow ci-early check-placed-las_part check-placed-las_top
+
+test: ci
+
+ci: ci-model ci-function ci-flow ci-early
+	@echo "ci: all checks passed"
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+# lock, design, bench, coverage and mutants of each level, each in its own folder
+ci-function:
+	signoff run signoff/las_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_part
+	signoff run signoff/las_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_top
+
+# the partition through global placement, held to its floorplan, and its
+# placed netlist proved equal to the RTL with scan held off
+ci-flow: place-las_part check-placed-las_part check-floorplan-las_part check-floorplan-bad-case
+	$(MAKE) --no-print-directory eqcheck-las_part EQCHECK_NETLIST=$(BUILD)/las_part/placed.v \
+	  EQCHECK_HOLD=scan_en=0 EQCHECK_REMOVE=scan_out
+
+# constraints and taps of both levels before routing
+ci-early: place-las_part synth-las_top
+	signoff run signoff/las_part.toml --early $(BUILD)/las_part/placed.def
+	signoff run signoff/las_top.toml --early $(BUILD)/las_top/synth/las_top.v
+
+check-placed-las_part check-placed-las_top: check-placed-%: $(BUILD)/%/placed.def flow/common/check_placed.tcl
+	$($*_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+# sign-off: the partition first, since the top reads its run; each load is a
+# run of its own, and the project's own checks follow
+signoff-las_part: final-las_part views-las_part
+	signoff run signoff/las_part.toml
+	signoff run signoff/las_part.toml -D load=-shift --only power,ir
+
+signoff-las_top: signoff-las_part final-las_top
+	signoff run signoff/las_top.toml
+	signoff run signoff/las_top.toml -D load=-shift --only power,ir
+
+checks: signoff-las_top
+	$(SUBMAKE) scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing metrics
+
+signoff: signoff-las_part signoff-las_top checks

@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``las_top`` in a shader
+core. The ports and their behaviour are in the interface manual; the
+structure and budgets in the specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/`` from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``las_top.gds``, ``las_part.gds``
+     - layouts, the partition as a cell of the top
+   * - ``las_top.lef``, ``las_part.lef``
+     - abstracts: outline, pins, obstructions; supply pins on M9 (top) and M6 (partition)
+   * - ``las_top_{slow,fast,typical}.lib``, ``las_part_{slow,fast,typical}.lib``
+     - timing models, one corner each, written in a session of their own from constraints without driving cells
+   * - ``las_top.v``, ``las_part.v``
+     - final netlists with scan
+   * - ``las_top_{func,shift,bist}.sdc``
+     - constraints by mode
+   * - ``las_top.spef``, ``las_part.spef``
+     - extracted parasitics
+   * - ``pin_order.csv``
+     - each port with its edge, layer and position
+   * - ``ir_func.png``, ``ir_shift.png``
+     - static drop maps under the functional and the shift load (estimates: the SRAMs have a typical model only)
+
+Clocks and resets
+-----------------
+
+``core_clk``, ``reg_clk`` and ``jtag_tck`` are independent. The four shift
+phases must come from one 100 MHz source with rising edges 2.5 ns apart,
+phase 0 first; the top shifts on phase 0. Each reset may be asserted at any
+time; ``core_rst_n`` and ``reg_rst_n`` must be held for at least two cycles
+of their own clock, and ``jtag_trst_n`` needs no clock. After a scan test,
+leaving shift mode resets the core and register-port domains by itself.
+
+Test
+----
+
+``scan_in[19:0]`` and ``scan_out[19:0]`` are the top's chains and
+``scan_in[20+12k+i]`` partition ``k``'s chain ``i``. The chain list with the
+order and polarity of every flip-flop is written by the flow
+(``build/las_top/scan_chains.txt`` and ``build/las_part/scan_chains.txt``).
+Memory test is run through the TAP: select and run in ``MBIST_CONTROL``,
+poll ``MBIST_STATUS`` until done, read the fail bits, then clear select.
+
+Power
+-----
+
+The top's supply pins are the M9 straps under a 50 um bump array that
+alternates VDD and VSS columns. The static drop limit is 3% at 1.25 times
+the heaviest load, shared as 0.4% inside the partition and 2.0% at the top,
+since the levels' drops add.
