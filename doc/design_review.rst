@@ -1,0 +1,200 @@
+Design review
+=============
+
+Each row is a fault in the plan, shown by a concrete case, with the fix that
+the plan or the specification took and the test or run that covers it. Rows
+DR1 to DR10 come from the review of the plan before design work, SR1 to SR5
+from a second review of the plan, and M1 to M4 from the protocol models
+(``make model``), whose runs and counterexamples are recorded in the run
+record *Protocol models*. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - serious
+     - The write port kept only its last translation, so the first beat of
+       every wave waited for the descriptor and page-table reads and reached
+       the partitions at edge 4 instead of 2. A wave took 65 to 69 cycles
+       instead of 64, and two more when an open arrived in mid-wave.
+     - Writes find their page in the owner table, eight flip-flop entries
+       compared with ``wr_handle`` and ``wr_wave`` in the accepting cycle. The
+       write path reads no macro.
+     - ``+test=single_stream`` (first wave after reset, open in mid-wave)
+       and ``+test=workload``, ``wave_write_cycles`` of 64
+   * - DR2
+     - serious
+     - ``wr_ready`` and ``rd_ready`` are flip-flops, but a write miss and a
+       read bank conflict were found one stage after acceptance. The next
+       transfer was already taken, so a beat was lost or doubled and two
+       responses fell in one cycle.
+     - Both conditions are computed from the pins in the accepting cycle and
+       loaded into the ready flip-flops. A pair conflicts when
+       ``(g(A) - g(B)) mod 8`` is 7, 0 or 1.
+     - ``+test=conflicts`` (back-to-back conflicting pairs, and beats of
+       unopened waves followed at once by valid beats)
+   * - DR3
+     - minor
+     - A conflicting pair reads its halves at edges 5 and 6, so its response
+       came at edge 9, and page reuse after a retire waited only for the
+       first bank read.
+     - Nine cycles for a conflicting pair in the interface. Page reuse waits
+       for the last bank read of every earlier read.
+     - ``+test=conflicts`` (latency), ``+test=alloc_retire`` (retire with
+       conflicting reads in flight), staging model fault run
+       ``fault_short_retire_wait``
+   * - DR4
+     - serious
+     - The page-table macro at the spine centre blocked M1 to M4 over 42 of
+       64 um, which left about 990 horizontal tracks for about 1,100 wires.
+     - Spine about 76 um high, page-table macro upright against its north
+       edge, descriptor macro against its south edge, R7 beside R8 at the
+       east end.
+     - Top placement and global route, overflow and congestion map at the
+       spine centre (``runs/``)
+   * - DR5
+     - serious
+     - 99 mW of macro power on 0.069 mm2 with one source point per bump gave
+       about 2.4% drop at the top against its share of 1.8%.
+     - Limit at the workload 2.4%, shared 0.4% in the partition and 2.0% at
+       the top. Bumps are 16 um pads fed as source points on the M9 straps
+       beneath them, array centred, wide M9, dense wide M8, IR run on the
+       floorplanned top.
+     - Floorplan IR run and the sign-off IR check at both levels, functional
+       and shift loads
+   * - DR6
+     - minor
+     - Four bank pairs with 5 um pin channels need 153.8 um of a 155 um
+       partition, leaving no room for keep-outs.
+     - Partition about 160 um wide.
+     - Floorplan check in CI (keep-outs, orientation, pin sides)
+   * - DR7
+     - serious
+     - With ``jtag_trst_n`` synchronized by ``jtag_tck``, a power-up with the
+       clock stopped left the TAP and ``MBIST_CONTROL`` random, and a random
+       select held both ports or ran March C- over live data.
+     - TAP and its registers on DFFASRHQNx1, reset asynchronously by
+       ``jtag_trst_n``. The select enters ``core_clk`` through a synchronizer
+       cleared by the core reset.
+     - Four-state reset simulation with ``jtag_tck`` stopped, and
+       ``+test=reset_tap``
+   * - DR8
+     - serious
+     - A core reset alone cleared the free-page list but not the page-table
+       macro, so an old and a new wave shared a page. After memory test both
+       top macros held March C- data behind flip-flops that still looked
+       valid.
+     - Descriptor-valid flags and the owner table are flip-flops, cleared by
+       the core reset, and macro words are used only behind them. Leaving
+       memory test or shift applies the core reset with the ports not ready.
+     - ``+test=reset_core`` (reset in mid-wave, open and write right after),
+       ``+test=bist_traffic``
+   * - DR9
+     - serious
+     - During memory test only the data ports were held. An ``OPEN`` was
+       either acknowledged and lost, or wrote the page table between March
+       operations and failed a good macro.
+     - While memory test is selected the register port accepts no command
+       (``reg_ready`` low while it is offered).
+     - ``+test=bist_traffic`` (commands offered during the test, per-macro
+       result and command outcome checked)
+   * - DR10
+     - serious
+     - With the first bank mapping every beat used all even or all odd
+       banks, so it always met two banks of a read, and both vertex groups of
+       a word used the same banks. Writes ran at half rate during reads.
+     - Bank ``(w div 4 + v div 4 + 4 (v mod 2)) mod 8``: a beat uses four
+       consecutive banks and the two vertex groups of a word use
+       complementary sets.
+     - ``+test=workload`` (``wave_pair_cycles`` at the chosen depth)
+   * - SR1
+     - serious
+     - Scan capture (``scan_mode`` 1, ``scan_en`` 0) was in no mode, so no
+       functional path was timed on the shift phases. With partition 0's
+       clock 150 ps ahead of the top's and an 80 ps credit path at FF, the
+       top captures the new value. Leaving shift mode for capture also reset
+       the loaded pattern.
+     - A capture mode at both levels and in flat timing, setup and hold at
+       SS and FF, with hold closed between the top and partition 0.
+     - Timing in capture mode at both levels and flat timing across the
+       hierarchy
+   * - SR2
+     - serious
+     - The top's limits carry only the two spine macros, so the 32 banks
+       (96 mW, about 152 mA at 0.63 V) never loaded the top grid.
+     - The top's floorplan IR run loads each partition with the power of
+       the partition's own IR run.
+     - Top floorplan IR run
+   * - SR3
+     - serious
+     - A completion bit was never cleared. After wave 0 of a handle was
+       retired and opened again, a consumer enqueued for it launched at once
+       and read stale data.
+     - ``RETIRE`` and ``OPEN`` of a wave clear its completion bit, ``OPEN``
+       clears its page's partition reports, ``ALLOC`` clears the handle's
+       mask.
+     - ``+test=scoreboard`` (wave number retired and reopened), message
+       model fault run ``fault_keep_complete``
+   * - SR4
+     - serious
+     - Leaving shift reset only the core domain, so the register side resumed
+       with scan fill: a random request was executed, or ``reg_ready`` stayed
+       low for good.
+     - Leaving shift resets the core and register-port domains, and the
+       ports stay not ready until both resets have ended.
+     - ``+test=reset_reg`` (register access right after shifting)
+   * - SR5
+     - serious
+     - Reads of vertices 0 and 1, group 0, every cycle hold banks 0, 1, 4 and
+       5, and every beat needs four consecutive banks, so no staged entry
+       drains and ``wr_ready`` stays low for as long as the reads go on.
+     - After 8 cycles without progress the read port inserts one bubble,
+       which frees every bank four cycles later (rule as amended by M1 and
+       M2).
+     - ``+test=starvation``, staging model run ``staging_starvation`` and
+       fault run ``fault_no_read_bubble``
+   * - M1
+     - serious
+     - The bubble was counted only while the write port was not ready. A
+       staged last beat whose banks reads keep busy, with credits left and no
+       further beats offered, never drains, so its wave never completes and
+       its consumers are never launched.
+     - Count, per partition, the cycles in which its staging buffer is not
+       empty and no credit comes back. At 8, one bubble.
+     - ``+test=starvation`` with reads kept on after the last beat until the
+       wave completes (to add), fault run ``fault_bubble_on_credits_only``
+   * - M2
+     - serious
+     - A bubble that falls in the not-ready cycle after a conflicting pair is
+       lost, because the pair's second half reads the banks in that slot. A
+       read stream with a conflicting pair before every bubble starves the
+       writes again.
+     - The bubble is a cycle in which no read reaches the banks: after a
+       conflicting pair, ``rd_ready`` stays low one cycle longer.
+     - ``+test=starvation`` with conflicting pairs timed to the bubbles (to
+       add), fault run ``fault_bubble_merges_with_conflict``
+   * - M3
+     - minor
+     - A consumer wave already offered on ``rd_launch_*`` is held until
+       ``rd_launch_ready``. If its producer wave is retired meanwhile, the
+       consumer is launched against an unmapped or reopened wave.
+     - Interface rule: a wave is not retired while a consumer wave that needs
+       it is pending, offered or still reading it. A consumer enqueued after
+       the retire waits for the next open.
+     - ``+test=scoreboard`` with a retire under a held offer (to add),
+       fault run ``fault_retire_with_pending_consumer``
+   * - M4
+     - minor
+     - With two handles, pending consumers that need waves not yet open can
+       wait forever while open waves, held for other pending consumers, take
+       every page.
+     - Interface rule: software keeps a free page for every wave that a
+       pending consumer needs and that is not open.
+     - Message model run with two handles (deadlock check), fault run
+       ``fault_no_page_reserve``
