@@ -224,24 +224,36 @@ to ``8k+7`` of ``A`` in ``rd_resp_data[511:0]`` (word ``8k+i`` at
 after), while memory test is selected, while ``scan_mode`` is 1, in the
 cycle after a conflicting pair, for one cycle for each ``ALLOC`` or ``OPEN``
 command (the command uses the descriptor and page-table macros), and for
-one cycle whenever the write port has been not ready for 8 cycles in a row
-while staged beats are outstanding (for lack of credits, or during a
-retire). The last rule bounds how long reads can starve writes: the bubble
-frees every bank four cycles later, so the oldest staged beat drains. Under
-reads that keep hitting the same banks a beat is therefore accepted at
-least every 16 cycles.
+one cycle whenever a partition has held staged beats for 8 cycles in a row
+without returning a credit. The last rule bounds how long reads can starve
+writes, whether or not further beats are offered: the bubble frees every
+bank four cycles later, so the oldest staged beat drains. A bubble that
+falls in the cycle after a conflicting pair, whose second bank cycle takes
+the banks, moves to the next cycle. Under reads that keep hitting the same
+banks a beat is therefore accepted, and a staged last beat drains, within
+a bounded number of cycles.
 
 Launch port
 -----------
 
 ``rd_launch_valid`` offers one released consumer wave (``rd_launch_handle``,
-``rd_launch_tag``) and holds it until ``rd_launch_ready``. Among the waves
+``rd_launch_tag``) and holds it until ``rd_launch_ready``. A launch leaves
+the store through a two-entry buffer at the east end, so it appears two
+cycles after its wave completes at the earliest. Among the waves
 ready in a cycle the oldest enqueued is offered first. A consumer wave is
 released once every producer wave in its need mask is complete, where a
 wave's completion bit is set when all four partitions have written its last
 beat, and cleared by ``OPEN`` and ``RETIRE`` of that wave and by ``ALLOC``
 of its handle. A consumer enqueued between the retire and the reopen of a
 wave number therefore waits for the new wave.
+
+Two rules bind the software that issues commands, because the store does
+not check them. A wave must not be retired while a consumer that needs it
+is pending, offered on the launch port or still reading it; the store
+launches such a consumer against the new contents of the wave number.
+Software must also keep a free page for every wave that a pending consumer
+needs and that is not yet open; when open waves hold every page and their
+consumers wait for unopened waves, nothing completes.
 
 Register port
 -------------

@@ -158,12 +158,16 @@ low for one cycle.
 Read priority and starvation. A bank read has priority over a staged write.
 Reads that keep hitting the same banks (vertices 0 and 1 of group 0 every
 cycle use banks 0, 1, 4 and 5 in every partition, and every beat needs four
-consecutive banks) would starve the write port. When the write port has
-been not ready for 8 cycles in a row with staged beats outstanding (for
-lack of credits, or while a retire waits for the staging buffers to drain),
-the read port holds ``rd_ready`` low for one cycle; the bubble reaches the
-banks four cycles later and every bank then takes its oldest staged word,
-so the oldest entry drains and returns its credit.
+consecutive banks) would starve the write port. When a partition has held
+staged beats for 8 cycles in a row without returning a credit, the read
+port holds ``rd_ready`` low for one cycle; the bubble reaches the banks four
+cycles later and every bank then takes its oldest staged word, so the
+oldest entry drains and returns its credit. The count does not depend on
+the write port being stalled, so a last beat drains even when no further
+beat is offered, and a retire's drain is bounded too. A bubble that falls
+in the cycle after a conflicting pair moves to the next cycle, because that
+pair's second bank cycle takes the banks. The protocol model checks the
+bound at its reduced size (runs/model.rst).
 
 Clocks
 ------

@@ -46,6 +46,8 @@ module las_read_port
 );
 
   logic        ready;
+  logic        bubble_now;
+  logic        bubble_due;
   logic        accept;
   logic [2:0]  group_a;
   logic [2:0]  group_b;
@@ -87,8 +89,20 @@ module las_read_port
   logic [15:0] select_a;
   logic [15:0] select_b;
 
+  // A starvation bubble that falls in the cycle after a conflicting pair would be
+  // lost, since that pair's second bank cycle takes the banks; it waits a cycle.
+  assign bubble_now = (starve_bubble || bubble_due) && ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bubble_due <= 1'b0;
+    end else begin
+      bubble_due <= (starve_bubble || bubble_due) && !ready;
+    end
+  end
+
   // the reset term drops ready in the first cycle of an internal reset
-  assign rd_ready = ready && rst_n && !macro_claim && !starve_bubble;
+  assign rd_ready = ready && rst_n && !macro_claim && !bubble_now;
   assign accept = rd_valid && rd_ready;
 
   // bank-group conflict on the pins

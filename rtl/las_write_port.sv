@@ -58,8 +58,8 @@ module las_write_port
   logic [3:0]      one_credit;
   logic [3:0]      two_credits;
   logic            credit_ok;
-  logic            credit_wait;
-  logic [2:0]      starve_count;
+  logic [3:0]      drain_wait;
+  logic [3:0][2:0] starve_count;
 
   // the reset term drops ready in the first cycle of an internal reset
   assign wr_ready = ready && rst_n;
@@ -180,26 +180,44 @@ module las_write_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      credit_wait <= 1'b0;
     end else begin
       ready <= credit_ok && !block;
-      credit_wait <= (!credit_ok || block) && !credits_full;
     end
   end
 
   // read-starvation bound
-  // Counted whenever staged beats are outstanding and the port is not ready, so a
-  // retire that waits for the staging buffers to drain also gets its read bubbles.
+  // Counted per partition over the cycles in which it holds staged beats and
+  // returns no credit, whatever the port does: a last beat whose banks reads keep
+  // taking must drain even when no further beat is offered, and so must the
+  // beats that a retire waits for.
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      drain_wait[part] = credit_count[part] != DEPTH && part_wr_credit[3*part +: 3] == 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || credit_starved) begin
+      starve_count <= '0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        if (drain_wait[part])
+          starve_count[part] <= starve_count[part] + 3'd1;
+        else
+          starve_count[part] <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      starve_count <= '0;
       credit_starved <= 1'b0;
-    end else if (credit_wait) begin
-      starve_count <= starve_count + 3'd1;
-      credit_starved <= starve_count == 3'd7;
     end else begin
-      starve_count <= '0;
       credit_starved <= 1'b0;
+      for (int part = 0; part < 4; part++) begin
+        if (drain_wait[part] && starve_count[part] == 3'd7 && !credit_starved)
+          credit_starved <= 1'b1;
+      end
     end
   end
 
