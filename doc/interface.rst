@@ -313,7 +313,8 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
      - RO
      - [7:0] completion bits of the selected handle
 
-Other addresses read as zero and ignore writes. Result codes: 0 ``OK``,
+Every register reads 0 after a core reset, but ``ID``. Other addresses read
+as zero and ignore writes. Result codes: 0 ``OK``,
 1 ``NO_HANDLE``, 2 ``NO_PAGE``, 3 ``BAD_HANDLE``, 4 ``BAD_WAVE``, 5 ``FULL``,
 6 ``ILLEGAL``.
 

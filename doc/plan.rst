@@ -167,7 +167,7 @@ the write port being stalled, so a last beat drains even when no further
 beat is offered, and a retire's drain is bounded too. A bubble that falls
 in the cycle after a conflicting pair moves to the next cycle, because that
 pair's second bank cycle takes the banks. The protocol model checks the
-bound at its reduced size (runs/model.rst).
+bound at its reduced size; its run record is kept with the runs.
 
 Clocks
 ------
