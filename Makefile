@@ -81,3 +81,31 @@ checks: signoff-las_top
 	$(SUBMAKE) scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing metrics
 
 signoff: signoff-las_part signoff-las_top checks
+
+# hand-off views from the final layouts and the sign-off runs
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+# level, net, load suffix, limit in percent
+define ir_map
+	python3 scripts/ir_map.py $(SIGNOFF_RUNS)/$(1)$(3)/ir/$(2).voltage.csv $(HANDOFF)/$(1)_ir$(or $(3),-func)_$(2).png \
+	  --limit-pct $(4) --supply 0.7 $(if $(filter VSS,$(2)),--ground)
+endef
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v) $(HANDOFF)/
+	cp $(BUILD)/las_part/views/las_part.lef $(BUILD)/las_part/views/las_part_*.lib $(HANDOFF)/
+	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
+	cp -r constraints/. $(HANDOFF)/constraints/
+	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true
+	$(call ir_map,las_part,VDD,,0.4)
+	$(call ir_map,las_part,VSS,,0.4)
+	$(call ir_map,las_part,VDD,-shift,0.4)
+	$(call ir_map,las_part,VSS,-shift,0.4)
+	$(call ir_map,las_top,VDD,,2.0)
+	$(call ir_map,las_top,VSS,,2.0)
+	$(call ir_map,las_top,VDD,-shift,2.0)
+	$(call ir_map,las_top,VSS,-shift,2.0)
+	@echo "handoff: views in $(HANDOFF); the IR maps rest on the typical-only SRAM model and are estimates"

@@ -18,21 +18,21 @@ checkout.
    * - file
      - contents
    * - ``las_top.gds``, ``las_part.gds``
-     - layouts, the partition as a cell of the top
-   * - ``las_top.lef``, ``las_part.lef``
-     - abstracts: outline, pins, obstructions; supply pins on M9 (top) and M6 (partition)
-   * - ``las_top_{slow,fast,typical}.lib``, ``las_part_{slow,fast,typical}.lib``
-     - timing models, one corner each, written in a session of their own from constraints without driving cells
+     - layouts; the top's GDS holds the partition as a cell
+   * - ``las_part.lef``
+     - the partition's abstract: outline, pins, obstructions, M6 supply pins
+   * - ``las_part_slow.lib``, ``las_part_fast.lib``, ``las_part_typical.lib``
+     - the partition's timing model, one corner each, each written in a session of its own from constraints without driving cells
    * - ``las_top.v``, ``las_part.v``
      - final netlists with scan
-   * - ``las_top_{func,shift,bist}.sdc``
-     - constraints by mode
-   * - ``las_top.spef``, ``las_part.spef``
-     - extracted parasitics
-   * - ``pin_order.csv``
+   * - ``las_top_{SS,TT,FF}.spef``, ``las_part_{SS,TT,FF}.spef``
+     - parasitics extracted by the sign-off runs
+   * - ``constraints/``
+     - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``)
+   * - ``las_top_pin_order.csv``, ``las_part_pin_order.csv``
      - each port with its edge, layer and position
-   * - ``ir_func.png``, ``ir_shift.png``
-     - static drop maps under the functional and the shift load (estimates: the SRAMs have a typical model only)
+   * - ``LEVEL_ir-func_NET.png``, ``LEVEL_ir-shift_NET.png``
+     - static drop maps under the functional and the shift load, red at the level's limit (estimates: the SRAMs have a typical model only)
 
 Clocks and resets
 -----------------
