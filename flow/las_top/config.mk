@@ -54,6 +54,11 @@ export LAS_SCAN_CHAINS = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # clock tree
+# LVT buffers, because the port budgets count from the mean clock arrival and
+# the derates spread a long tree's arrival over the port registers' hold: the
+# RVT tree took about a fifth longer.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/las_top/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
