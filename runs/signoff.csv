@@ -1,0 +1,21 @@
+name,figure,value
+las_part,bench_read_latency_cycles,8
+las_part,bench_saturated_from_ns,1952
+las_part,bench_saturated_to_ns,4042
+las_part,bench_shift_from_ns,1312
+las_part,bench_shift_to_ns,3802
+las_part,bench_wave_pair_cycles,81
+las_part,bench_wave_read_cycles,64
+las_part,bench_wave_write_cycles,64
+las_part,cell_area_um2,2465.11
+las_part,core_area_um2,10659.7
+las_part,die_area_um2,10890.2
+las_part,excepted_endpoints,0
+las_part,exceptions,9
+las_part,hold_slack_ns,0.010303
+las_part,period_ns,0.943
+las_part,power_mw,56.7101
+las_part,setup_slack_ns,0.07004
+las_part,synth_cells,15266
+las_part,timed_endpoints,20988
+las_part,wire_length_um,210022
