@@ -216,14 +216,15 @@ def check_top_floorplan(report, design, sizes, classes, settings):
         report.check("spine", all(abs(s - (spine_top - spine_bottom)) < 0.01 for s in spine),
                      f"spine of {[round(s, 3) for s in spine]} um between the partition pairs")
     centre = (channel_left + channel_right) / 2
-    for master, edge, label in (("fakeram7_256x32", spine_top, "page-table macro"),
-                                ("fakeram7_64x28", spine_bottom, "descriptor macro")):
+    # the descriptor macro stands off its edge by the gap that reaches the pins under its ends
+    for master, edge, label, gap in (("fakeram7_256x32", spine_top, "page-table macro", 0.1),
+                                     ("fakeram7_64x28", spine_bottom, "descriptor macro", 2.5)):
         found = [name for name in boxes if design.components[name][0] == master]
         if len(found) != 1:
             report.check(label, False, f"{len(found)} found")
             continue
         box = boxes[found[0]]
-        against = min(abs(box[3] - edge), abs(box[1] - edge)) < 0.1
+        against = min(abs(box[3] - edge), abs(box[1] - edge)) < gap
         report.check(label, ORIENTATIONS.get(design.components[found[0]][3]) == "R0" and against
                      and abs((box[0] + box[2]) / 2 - centre) < 0.1,
                      f"{found[0]} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), upright against the spine edge at the centre")

@@ -51,7 +51,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 # placement
 export PLACE_DENSITY = 0.45
 export LAS_SCAN_CHAINS = 20
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/las_top/scan.tcl
 
 # clock tree
 # LVT buffers, because the port budgets count from the mean clock arrival and

@@ -74,8 +74,13 @@ place_macro -macro_name [$page_table getName] \
   -location [list [expr { $centre - $width / 2 }] $y] -orientation R0 -exact
 $page_table setPlacementStatus LOCKED
 
+# The descriptor macro is wider than the channel, so its ends stand over the
+# control pins of partitions 2 and 3. It stands off the spine's edge by a
+# gap that leaves M4 and M6 tracks under it to reach those pins, since pins
+# beneath it otherwise had only shorts and spacing faults for access.
+set pin_access_gap 2.0
 set width [ord::dbu_to_microns [[$descriptor getMaster] getWidth]]
-set y [expr { ceil($spine_bottom / $m4_pitch) * $m4_pitch }]
+set y [expr { ceil(($spine_bottom + $pin_access_gap) / $m4_pitch) * $m4_pitch }]
 place_macro -macro_name [$descriptor getName] \
   -location [list [expr { $centre - $width / 2 }] $y] -orientation R0 -exact
 $descriptor setPlacementStatus LOCKED

@@ -10,18 +10,20 @@ set die_width [ord::dbu_to_microns [$die dx]]
 
 define_pdn_grid -name core -voltage_domains CORE
 
-# rails, and M5 and M6 straps where the top has cells
+# Rails, and M5 and M6 straps where the top has cells. M6 carries most of
+# the wires across the spine's centre, and all of them over the page-table
+# macro, so its straps stand 10.8 um apart, the pitch of the M7 straps.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 
 # M7 over the whole die, landing on the partitions' M6 pins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 # M8 is a dense, wide mesh that carries current between a rail's bump
-# columns, which stand 100 um apart
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
+# columns, which stand 100 um apart. Straps of 2 um need 1 um between them.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # M9 under every bump column, four straps of a column's rail under each
 # 16 um pad. Columns are 50 um apart, centred on the die, and alternate
