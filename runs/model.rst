@@ -193,9 +193,11 @@ waits. Decision: the interface states that software keeps a free page for
 every wave that a pending consumer needs and that is not open. The run
 ``messages_two_handles`` checks that the rule leaves no deadlock.
 
-M1 to M4 are not yet in the specification or the RTL. The interface
-manual's section *Read port* still gives the old bubble rule, and section
-*Launch port* states neither software rule.
+M1 and M2 were fixed in the RTL and the specification at commit
+``6c8388d`` (the count per partition over cycles with staged beats and no
+credit back, and a bubble moved out of the cycle after a conflicting pair);
+the interface manual's sections *Read port* and *Launch port* state the
+rule and the two software rules of M3 and M4.
 
 Fault runs
 ----------
@@ -258,6 +260,9 @@ was run.
 Tests for the testbench
 -----------------------
 
+All three are in the testbench; the M3 check takes the interface's outcome
+(the held consumer is still launched, against the new contents).
+
 * ``+test=starvation``: after the last beat of a wave, keep reading
   vertices 0 and 1 of group 0 every cycle until the wave's consumer is
   launched, and fail if that takes longer than the bound (M1).
@@ -266,7 +271,7 @@ Tests for the testbench
   must still land within the bound (M2).
 * ``+test=scoreboard``: a consumer held on ``rd_launch_*`` by
   ``rd_launch_ready`` low while its wave is retired, checked against the
-  outcome that the interface gives for that case once it is written (M3).
+  outcome that the interface gives for that case (M3).
 
 M4 is a rule for software and needs no test of the RTL, but the bench's own
 command sequences must keep it.
