@@ -129,8 +129,11 @@ record *Protocol models*. Bench runs are named by their ``+test`` argument.
      - The top's limits carry only the two spine macros, so the 32 banks
        (96 mW, about 152 mA at 0.63 V) never loaded the top grid.
      - The top's floorplan IR run loads each partition with the power of
-       the partition's own IR run.
-     - Top floorplan IR run
+       the partition's own IR run, and the top's sign-off takes each
+       partition at the power of the partition's own sign-off run (44.5 mW
+       at the workload, 37.3 mW of it in the banks: an estimate on the
+       typical-only bank model).
+     - Top floorplan IR run and the top's sign-off IR check, both loads
    * - SR3
      - serious
      - A completion bit was never cleared. After wave 0 of a handle was
@@ -168,17 +171,17 @@ record *Protocol models*. Bench runs are named by their ``+test`` argument.
      - Count, per partition, the cycles in which its staging buffer is not
        empty and no credit comes back. At 8, one bubble.
      - ``+test=starvation`` with reads kept on after the last beat until the
-       wave completes (to add), fault run ``fault_bubble_on_credits_only``
+       wave completes, fault run ``fault_bubble_on_credits_only``
    * - M2
      - serious
      - A bubble that falls in the not-ready cycle after a conflicting pair is
        lost, because the pair's second half reads the banks in that slot. A
        read stream with a conflicting pair before every bubble starves the
        writes again.
-     - The bubble is a cycle in which no read reaches the banks: after a
-       conflicting pair, ``rd_ready`` stays low one cycle longer.
-     - ``+test=starvation`` with conflicting pairs timed to the bubbles (to
-       add), fault run ``fault_bubble_merges_with_conflict``
+     - The bubble is a cycle in which no read reaches the banks: a bubble
+       due in the cycle after a conflicting pair moves to the next cycle.
+     - ``+test=starvation`` with conflicting pairs timed to the bubbles,
+       fault run ``fault_bubble_merges_with_conflict``
    * - M3
      - minor
      - A consumer wave already offered on ``rd_launch_*`` is held until
@@ -187,8 +190,9 @@ record *Protocol models*. Bench runs are named by their ``+test`` argument.
      - Interface rule: a wave is not retired while a consumer wave that needs
        it is pending, offered or still reading it. A consumer enqueued after
        the retire waits for the next open.
-     - ``+test=scoreboard`` with a retire under a held offer (to add),
-       fault run ``fault_retire_with_pending_consumer``
+     - ``+test=scoreboard`` with a retire under a held offer (the stated
+       outcome: the consumer is still launched), fault run
+       ``fault_retire_with_pending_consumer``
    * - M4
      - minor
      - With two handles, pending consumers that need waves not yet open can
