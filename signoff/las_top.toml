@@ -69,6 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch (DLLx1) that the scan stitch puts where a chain passes from one clock tree to another"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
