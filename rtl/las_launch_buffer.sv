@@ -51,7 +51,8 @@ module las_launch_buffer (
     end
   end
 
-  assign out_valid = head_valid;
+  // after shift mode the entries hold scan fill until the reset acts
+  assign out_valid = head_valid && rst_n;
   assign out_handle = head[11:6];
   assign out_tag = head[5:0];
 

@@ -12,6 +12,7 @@ module las_read_combine (
 );
 
   logic          combine_valid;
+  logic          output_valid;
   logic [1023:0] combine_data;
   logic [1023:0] combine_next;
 
@@ -37,12 +38,16 @@ module las_read_combine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       combine_valid <= 1'b0;
-      rd_resp_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
       combine_valid <= select_valid;
-      rd_resp_valid <= combine_valid;
+      output_valid <= combine_valid;
     end
   end
+
+  // After shift mode the registers hold scan fill until the reset acts, so
+  // the reset flop also masks the valid output.
+  assign rd_resp_valid = output_valid && rst_n;
 
   always_ff @(posedge clk) begin
     combine_data <= combine_next;

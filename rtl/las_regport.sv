@@ -45,6 +45,7 @@ module las_regport (
   logic [31:0] hold_wdata;
   logic [2:0]  quiet_count;
   logic        reg_ready_base;
+  logic        rdata_valid;
   logic        reg_accept;
   logic        refuse_command;
 
@@ -88,7 +89,10 @@ module las_regport (
 
   // reg side handshake
   assign refuse_command = reg_bist_select && reg_write && reg_addr == COMMAND_ADDRESS;
-  assign reg_ready = reg_ready_base && !(reg_valid && refuse_command);
+  // the reset flop masks ready and the response, which hold scan fill after
+  // shift mode until the reset acts
+  assign reg_ready = reg_ready_base && reg_rst_n && !(reg_valid && refuse_command);
+  assign reg_rdata_valid = rdata_valid && reg_rst_n;
   assign reg_accept = reg_valid && reg_ready;
 
   // after a reset the core may still be answering a dropped request, so the port
@@ -105,9 +109,9 @@ module las_regport (
     if (!reg_rst_n) begin
       reg_state <= REG_IDLE;
       request_level <= 1'b0;
-      reg_rdata_valid <= 1'b0;
+      rdata_valid <= 1'b0;
     end else begin
-      reg_rdata_valid <= 1'b0;
+      rdata_valid <= 1'b0;
       case (reg_state)
         REG_IDLE: begin
           if (reg_accept) begin
@@ -118,7 +122,7 @@ module las_regport (
         REG_WAIT: begin
           if (reg_acknowledge) begin
             request_level <= 1'b0;
-            reg_rdata_valid <= !hold_write;
+            rdata_valid <= !hold_write;
             reg_state <= REG_FINISH;
           end
         end
