@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  # Leaving shift mode must reset the core and register domains, so the two
+  # synchronizers of scan_mode stay plain flops: through the shift they load
+  # scan_mode itself, and their output is known when shift mode ends.
+  if { [string match DFFHQN* $master_name] && [string match *_scan_sync.sync_stage* [$inst getName]] } {
+    incr kept
+    continue
+  }
   if { ![string match DFFHQN* $master_name] } {
     if { [string match DFF* $master_name] } {
       lappend unscannable "[$inst getName] ($master_name)"
