@@ -343,8 +343,10 @@ def check_chains(report, design, settings):
     scanned_tap = sorted(tap_domain & flops)
     report.check("TAP domain", not scanned_tap, f"{len(scanned_tap)} flops on jtag_tck are scan flops"
                  + (f", such as {scanned_tap[0]}" if scanned_tap else ""))
+    # the two synchronizers of scan_mode stay plain, so that leaving shift resets the domains
     unscanned = [name for name, master in masters.items()
-                 if master.startswith("DFF") and not master.startswith("DFFASRHQN") and name not in tap_domain]
+                 if master.startswith("DFF") and not master.startswith("DFFASRHQN") and name not in tap_domain
+                 and not re.search(r"_scan_sync\.sync_stage", name)]
     report.check("scan flops", not unscanned, f"{len(unscanned)} registers left without scan"
                  + (f", such as {unscanned[0]}" if unscanned else ""))
 
