@@ -65,7 +65,7 @@
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=mbist",
-      "+test=mbist_fault +las_fault_macro=21",
+      "+test=mbist_fault +las_fault_macro=21 +las_fault_macro_also=33",
       "+test=bist_traffic",
       "+test=starvation"
     ],
