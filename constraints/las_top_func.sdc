@@ -18,6 +18,12 @@ set_case_analysis 0 [get_ports scan_clk_phase*]
 set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 943
 set_false_path -hold -from [get_ports scan_in*]
 
+# Outside shift mode each chain end is gated with scan_mode, so the scan outputs
+# are held at 0; those of the partitions' chains pass through the top, and are
+# bounded the same way.
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 943
+set_false_path -hold -to [get_ports scan_out*]
+
 source $top/electrical.sdc
 source /opt/signoff/sdc.tcl
 source $top/write_port.sdc

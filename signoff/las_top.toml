@@ -3,6 +3,9 @@ name = "las_top$load"
 design = "designs/las_top.json"
 patience = 4
 
+# one 100 MHz shift clock in four phases 2.5 ns apart, from one source
+related_clocks = [["scan_clk_phase0", "scan_clk_phase1", "scan_clk_phase2", "scan_clk_phase3"]]
+
 [files]
 synth = "build/las_top/synth/las_top.v"
 def = "build/las_top/final/las_top.def"
@@ -74,11 +77,42 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch (DLLx1) that the scan stitch puts where a chain passes from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]"]
+reason = "bits 27 to 20 of a command word are reserved, and no register has them"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func", "bist"]
 reason = "the core reset has no clock outside and enters through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sched.done", "u_mbist_sched.running", "u_regport.acknowledge_level", "u_regport.core_busy", "u_regport.request_level", "u_clock_reset.core_up", "u_mbist_sched.u_control_sync.sync_stage2[0]", "u_tap.control"]
+reason = "memory-test status and control, the register port's request and acknowledge levels and the core's reset state, each into the other clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_write", "u_regport.hold_wdata", "u_regport.hold_addr"]
+reason = "request fields held from before the request level rises until the acknowledge returns; the core samples them once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.response_data"]
+reason = "response held while the acknowledge level is high; the register side loads it once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_alloc.u_descriptor_test.fail", "u_alloc.u_page_table_test.fail", "u_part*.bist_fail"]
+to = ["u_tap.data_shift"]
+reason = "sticky fail bits, static once the synchronized done bit is set, which is when MBIST_STATUS is read (Capture-DR)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "the scan inputs reach only scan-in pins, which scan_en held at 0 deselects outside shift mode"
 
 # the functional load by default; -D load=-shift gives the shift load
 [vars]
