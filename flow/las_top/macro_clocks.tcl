@@ -1,7 +1,10 @@
 # The tree builder would give the two spine macros a tree of their own,
 # clocked well before the registers around them. Their clock pins are taken
-# off the clock before the tree is built, and each is then hung on the leaf
-# of the register tree nearest to it (connect_macro_clocks, after the tree).
+# off the clock before the tree is built, and each then gets a buffer of its
+# own beside its pin, driven from the same net as the leaf buffer of the
+# register tree nearest to it (connect_macro_clocks, after the tree). Hung
+# on the leaf itself, the wire to the page-table macro's pin loaded a leaf of
+# 52 registers past the clock slew limit.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -77,8 +80,26 @@ proc connect_macro_clocks {} {
     if { $best == "" } {
       utl::error FLW 982 "no register leaf of the tree for $inst_name"
     }
-    $pin connect $best
-    utl::info FLW 983 "$inst_name clocked from [$best getName],\
-      [format %.1f [ord::dbu_to_microns $best_distance]] um from its pin"
+
+    # the macro's own buffer, on the leaf buffer's input net
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name "clkbuf_macro_[string map {. _ \\ {} [ _ ] _} $inst_name]"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 983 "$inst_name clocked by $name from [$parent getName], beside\
+      [$best getName] whose driver is [format %.1f [ord::dbu_to_microns $best_distance]] um from its pin"
   }
+  source $::env(FLOW_DIR)/common/supplies.tcl
 }

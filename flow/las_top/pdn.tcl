@@ -21,9 +21,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # M7 over the whole die, landing on the partitions' M6 pins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
-# M8 is a dense, wide mesh that carries current between a rail's bump
-# columns, which stand 100 um apart. Straps of 2 um need 1 um between them.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+# M8 is a dense mesh that carries current between a rail's bump columns,
+# which stand 100 um apart. Straps of 0.5 um and over need 0.5 to 1 um
+# between them, straps under that 0.04 um, so narrow straps packed close
+# give each rail 46% of the layer, where 2 um straps gave it a third.
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.04 -pitch 1.04 -offset 1.0
 
 # M9 under every bump column, four straps of a column's rail under each
 # 16 um pad. Columns are 50 um apart, centred on the die, and alternate
