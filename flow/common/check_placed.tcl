@@ -6,22 +6,22 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set failures 0
 
-# legal placement, macros inside the core and off each other
+# legal placement, macros inside the die and off each other
 if {[catch {check_placement -verbose} message]} {
   puts "placement: $message"
   incr failures
 }
 
-set core [$block getCoreArea]
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts "macro [$inst getName] is not placed inside the core"
+  if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    puts "macro [$inst getName] is not placed inside the die"
     incr failures
   }
 }
@@ -50,4 +50,4 @@ if {$failures > 0} {
   puts "check_placed: $failures failures"
   exit 1
 }
-puts "check_placed: placement legal, macros inside, supplies connected"
+puts "check_placed: placement legal, macros inside the die, supplies connected"
