@@ -2,8 +2,8 @@ name,figure,value
 las_part,bench_read_latency_cycles,8
 las_part,bench_saturated_from_ns,1952
 las_part,bench_saturated_to_ns,4042
-las_part,bench_shift_from_ns,1312
-las_part,bench_shift_to_ns,3802
+las_part,bench_shift_from_ns,1408
+las_part,bench_shift_to_ns,3898
 las_part,bench_wave_pair_cycles,81
 las_part,bench_wave_read_cycles,64
 las_part,bench_wave_write_cycles,64
