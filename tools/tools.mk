@@ -30,6 +30,9 @@ cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VT
 macro_libs = $(foreach macro,$($(1)_macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_macros),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# the layout's netlists use every Vt that the flow may pick, synthesis's or not
+eqcheck_cell_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
 las_part_macros = fakeram_256x64
 las_top_macros = fakeram7_256x32 fakeram7_64x28
 las_top_blackboxes = las_part
@@ -74,7 +77,7 @@ build/$(1)/eqcheck/passed: tools/eqcheck_job.tcl build/$(1)/synth/$(1).v $$($(1)
 	EQCHECK_DESIGN=$(1) EQCHECK_DIR=$$$$(realpath build/$(1)/eqcheck) \
 	EQCHECK_NETLIST=$$(or $$(EQCHECK_NETLIST),build/$(1)/synth/$(1).v) EQCHECK_STAGES=build/$(1)/synth/stages \
 	EQCHECK_RTL="$$($(1)_rtl)" EQCHECK_BLACKBOXES="$$($(1)_blackboxes)" EQCHECK_CLOCKS="$$($(1)_clocks)" \
-	EQCHECK_LIBS="$$(cell_libs) $$(call macro_libs,$(1))" EQCHECK_HOLD="$$(EQCHECK_HOLD)" EQCHECK_REMOVE="$$(EQCHECK_REMOVE)" \
+	EQCHECK_LIBS="$$(eqcheck_cell_libs) $$(call macro_libs,$(1))" EQCHECK_HOLD="$$(EQCHECK_HOLD)" EQCHECK_REMOVE="$$(EQCHECK_REMOVE)" \
 	EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) GATESYN=$(GATESYN) \
 	tclsh tools/eqcheck_job.tcl
 	cd build/$(1)/eqcheck && cd "$$$$(pwd -P)" && start=$$$$(date +%s) && \
