@@ -122,11 +122,12 @@ $(BUILD_DIR)/$(1)/steps/1_synth.def: $(BUILD_DIR)/$(1)/stamps/1_synth
 	  ODB_FILE=$$($(1)_RESULTS)/1_synth.odb DEF_FILE=$$(abspath $$@)
 endef
 
-# One floorplan or placement step. Its stamp covers the layout of the step
-# before, its own scripts and the settings of its stage; its DEF is kept.
+# One step of the flow. Its stamp covers the layout of the step before, its
+# own scripts, the views that the level imports (which time every step but
+# leave the DEF as it was) and the settings of its stage; its DEF is kept.
 define step_rules
 $(BUILD_DIR)/$(1)/stamps/$(2): $(BUILD_DIR)/$(1)/steps/$(3).def \
-    $(addprefix $(FLOW_DIR)/,$($(1)_$(2)_SCRIPTS)) flow_always
+    $(addprefix $(FLOW_DIR)/,$($(1)_$(2)_SCRIPTS)) $$($(1)_IMPORT_FILES) flow_always
 	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
 	  $$(call config_section,$(1),$(subst _, ,$(4))); $$(call config_section,$(1),routing))
 
@@ -141,7 +142,7 @@ endef
 # stands in for it (5_route.odb) from then on; with no script it is a copy.
 define eco_rules
 $(BUILD_DIR)/$(1)/stamps/5_4_eco: $(BUILD_DIR)/$(1)/steps/5_3_fillcell.def $(FLOW_DIR)/common/eco.tcl \
-    $(call eco_scripts,$(1)) flow_always
+    $(call eco_scripts,$(1)) $$($(1)_IMPORT_FILES) flow_always
 	$$(call write_stamp,$$(filter-out flow_always,$$^),$$(call config_section,$(1),); \
 	  $$(call config_section,$(1),eco); $$(call config_section,$(1),routing))
 
