@@ -37,6 +37,7 @@ module las_clock_reset (
   logic core_bist_previous;
   logic core_reset_request;
   logic [2:0] core_hold_count;
+  logic core_reset_done;
   logic [2:0] core_up_count;
 
   las_reset_sync u_core_reset_sync (
@@ -66,13 +67,18 @@ module las_clock_reset (
   always_ff @(posedge clk_core) begin
     if (core_reset_request) begin
       core_hold_count <= '0;
-      core_rst_n_int <= 1'b0;
+      core_reset_done <= 1'b0;
     end else begin
       if (core_hold_count != 3'd4)
         core_hold_count <= core_hold_count + 3'd1;
-      core_rst_n_int <= (core_hold_count == 3'd4);
+      core_reset_done <= (core_hold_count == 3'd4);
     end
   end
+
+  // After shift mode every flop but the scan-mode synchronizers holds scan fill,
+  // this one included, until the first edge; the synchronizer, known at once,
+  // holds the reset from the moment shift mode ends.
+  assign core_rst_n_int = core_reset_done && !core_scan_mode;
 
   always_ff @(posedge clk_core) begin
     part_rst_n <= core_rst_n_int;
@@ -99,6 +105,7 @@ module las_clock_reset (
   logic reg_scan_mode;
   logic reg_reset_request;
   logic [2:0] reg_hold_count;
+  logic reg_reset_done;
 
   las_reset_sync u_reg_reset_sync (
     .clk(clk_reg),
@@ -118,12 +125,14 @@ module las_clock_reset (
   always_ff @(posedge clk_reg) begin
     if (reg_reset_request) begin
       reg_hold_count <= '0;
-      reg_rst_n_int <= 1'b0;
+      reg_reset_done <= 1'b0;
     end else begin
       if (reg_hold_count != 3'd4)
         reg_hold_count <= reg_hold_count + 3'd1;
-      reg_rst_n_int <= (reg_hold_count == 3'd4);
+      reg_reset_done <= (reg_hold_count == 3'd4);
     end
   end
+
+  assign reg_rst_n_int = reg_reset_done && !reg_scan_mode;
 
 endmodule
