@@ -1,0 +1,105 @@
+Runs
+====
+
+One row for each run that decided something. Slack is sign-off's worst over
+every mode and corner where the run reached sign-off, and the flow's own
+estimate before that (marked *est.*). Overflow is in tracks over the global
+router's derated capacity, after its repairs (the first route in brackets);
+the placement rows give the estimate of ``make report-LEVEL`` in gcells.
+DRC is the router's own count of markers at the end of detailed routing.
+Cell area leaves out fill, decap and taps. Figures at the partitions' banks
+and the spine macros rest on their typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - placement of the first flow
+     - ``a9982bf``
+     - las_part
+     - placement
+     - +50.9 est.
+     - 0 est.
+     - +4.1 est.
+     - 414 gcells
+     - not routed
+     - 2,465.5
+   * - placement of the first flow
+     - ``a9982bf``
+     - las_top
+     - placement
+     - -68.3 est.
+     - -1,073 est.
+     - +2.4 est.
+     - 252 gcells
+     - not routed
+     - 3,950.5
+   * - 01, 02: channels blocked, RVT tree
+     - ``2550bc5``
+     - las_part
+     - whole sign-off (all but ``record`` passed)
+     - +43.9
+     - 0
+     - +5.4
+     - 33 (384)
+     - 0
+     - 2,483
+   * - 03: narrow M6 straps, LVT tree
+     - ``81b1ec8``
+     - las_part
+     - whole sign-off, recorded (bench runs failed)
+     - +70.0
+     - 0
+     - +10.3
+     - 6 (17)
+     - 0
+     - 2,465
+   * - 04, 05: first routed top
+     - ``2550bc5``
+     - las_top
+     - detailed route
+     - +2.4 est.
+     - 0 est.
+     - repaired est.
+     - 431 (340)
+     - 88
+     - 5,120
+   * - 05: final top, with the ECO
+     - ``2b1bc7c``
+     - las_top
+     - whole sign-off (see run 05)
+     - +4.9
+     - 0
+     - +5.5
+     - 810 (185)
+     - 0
+     - 5,048
+   * - 07: partition signed off
+     - ``81b1ec8`` layout, ``4a98cc6`` configuration
+     - las_part
+     - whole sign-off, PASS, recorded
+     - +70.0
+     - 0
+     - +10.3
+     - 6 (17)
+     - 0
+     - 2,465
+   * - 08: top on the final RTL but the reset mask, denser M8
+     - ``0883e04`` RTL, ``4a98cc6`` configuration
+     - las_top
+     - whole sign-off, FAIL (ir, gatesim, electrical, crossings)
+     - met (96 of 96 slack items)
+     - 0
+     - met
+     - not read
+     - 0
+     - 5,053
