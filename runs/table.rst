@@ -93,11 +93,11 @@ and the spine macros rest on their typical-only models.
      - 6 (17)
      - 0
      - 2,465
-   * - 08: top on the final RTL but the reset mask, denser M8
+   * - 08: top, stopped
      - ``0883e04`` RTL, ``4a98cc6`` configuration
      - las_top
-     - whole sign-off, FAIL (ir, gatesim, electrical, crossings)
-     - met (96 of 96 slack items)
+     - whole sign-off, stopped: the layout was rebuilt under it at 10:36
+     - met (96 of 96 slack items, layout uncertain)
      - 0
      - met
      - not read

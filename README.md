@@ -28,24 +28,24 @@ models and are estimates.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +70.0 ps; top +4.9 ps | 07 `81b1ec8`; 08 `764d6b1` | met |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +10.3 ps; top +5.4 ps | 07; 08 | met |
-| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | partition +5.29 ns setup; top met in all 96 slack items | 07; 08 | met |
-| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated | held by the sign-off `sdc` check at both levels | 07; 08 | met |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +70.0 ps; top +4.9 ps | 07 `81b1ec8`; 05 `2b1bc7c` | met |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +10.3 ps; top +5.5 ps | 07; 05 | met |
+| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | partition +5.29 ns setup; top met in all 96 slack items | 07; 05 | met |
+| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated | held by the sign-off `sdc` check at both levels | 07; 05 | met |
 | read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 07 | met |
-| SLVT share | at most 25% of cells | partition 0.5%, top 10.9% (flow report) | 07; 08 | met |
+| SLVT share | at most 25% of cells | partition 0.5%, top 10.9% (flow reports) | 07; flow report of the top at `0883e04` | met |
 | partition utilization after routing | 54% | 50.2% | 03 `81b1ec8` | missed |
 | top channel between partitions | at most 12 um | 10.008 um | 05 | met |
 | hold buffers | under 8% of cell area | partition 1.0%, top 7.9% (trial layout of the own checks) | own check `metrics` | met, not rerun on run 08 |
-| static drop, functional load (estimate) | 0.4% partition, 2.0% top | partition 0.340%; top 6.62% VDD, 5.04% VSS | 07; 08 | partition met, top missed |
+| static drop, functional load (estimate) | 0.4% partition, 2.0% top | partition 0.340%; top 7.49% VDD, 5.28% VSS (6.62% and 5.04% with the denser M8, in a stopped run) | 07; 05, 08 | partition met, top missed |
 | static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.132%; top not run | 07 | top open |
 | scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of about 223 | floorplan check | met |
 | scan shift of all 68 chains on four phases, final netlist | every bit | 68 of 68 chains pass | own check `scan-shift`, layout of `0883e04` | met |
 | memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist` | met |
 | four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop` | met |
 | mutants | 26 of 30, 14 of 20 | partition 30 of 30, 19 of 20; top 28 of 30, 20 of 20 | 07; CI | met |
-| coverage | 90% of lines and branches | 100% | 07; 08 | met |
-| cells | about 113,000 | partition 17,535 placed (15,266 synthesized), top 40,886 placed; 111,026 in all | 07; 08 | near plan |
+| coverage | 90% of lines and branches | 100% | 07; CI | met |
+| cells | about 113,000 | partition 17,535 placed (15,266 synthesized), top 40,886 placed; 111,026 in all | 07; flow report of the top at `0883e04` | near plan |
 
 
 ## Closed and open
@@ -55,8 +55,9 @@ Closed:
 * `las_part` is signed off: its whole sign-off run passes every check
   (run 07, `runs/07_las_part_signed_off.rst`), with IR under both loads.
 * The top meets setup and hold in every mode (func, shift, capture, bist)
-  at SS, TT and FF, passes DRC, LVS, routing, equivalence, the RTL check,
-  structure, the bench, coverage and mutants (run 08).
+  at SS, TT and FF and passes DRC, LVS and routing (run 05); equivalence,
+  the RTL check, structure, the bench, coverage and mutants passed on the
+  later layouts too (run 08, stopped when the layout was rebuilt under it).
 * The scan shift simulation through all 68 chains on four phases, memory
   test and the four-state reset simulation pass on the final netlists.
 * The protocol models (`make model`) pass; their findings M1 to M4 are in
@@ -76,8 +77,8 @@ Open (each row in `signoff/pending` with its figure):
   the bench but has not been laid out and signed off yet.
 * Top electrical: `rd_valid` meets logic with no port buffer, since the
   setup repair removed it.
-* Top crossings: run 08 started before the synchronizers' clears were
-  listed (`764d6b1`); a crossings-only run after that passes.
+* Top crossings: the last whole run began before the synchronizers'
+  clears were listed (`764d6b1`); a crossings-only run after that passes.
 * Partition utilization 50.2% against 54%: the outline was derived from the
   first synthesis with a margin that routing did not use.
 * Flat timing across the hierarchy has run only on a trial layout (setup
