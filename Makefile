@@ -55,7 +55,7 @@ ci-function:
 
 # the partition through global placement, held to its floorplan, and its
 # placed netlist proved equal to the RTL with scan held off
-ci-flow: place-las_part check-placed-las_part check-floorplan-las_part check-floorplan-bad-case
+ci-flow: place-las_part check-placed-las_part check-placed-bad-case check-floorplan-las_part check-floorplan-bad-case
 	$(MAKE) --no-print-directory eqcheck-las_part EQCHECK_NETLIST=$(BUILD)/las_part/placed.v \
 	  EQCHECK_HOLD=scan_en=0 EQCHECK_REMOVE=scan_out
 
@@ -109,3 +109,13 @@ handoff:
 	$(call ir_map,las_top,VDD,-shift,2.0)
 	$(call ir_map,las_top,VSS,-shift,2.0)
 	@echo "handoff: views in $(HANDOFF); the IR maps rest on the typical-only SRAM model and are estimates"
+
+# the placed-level gate on a bad input: a bank moved past the die's edge
+.PHONY: check-placed-bad-case
+check-placed-bad-case: $(BUILD)/las_part/placed.def
+	mkdir -p $(BUILD)/las_part/check_placed_bad
+	$(las_part_MAKE) run RUN_SCRIPT=$(CURDIR)/tests/cases/macro_off_die.tcl RUN_LOG_NAME_STEM=macro_off_die \
+	  BAD_ODB=$(abspath $(BUILD)/las_part/check_placed_bad/3_place.odb)
+	! $(las_part_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_bad \
+	  RESULTS_DIR=$(abspath $(BUILD)/las_part/check_placed_bad)
+	@echo "check-placed-bad-case: the gate failed on the bad input, as it must"
