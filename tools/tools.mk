@@ -18,6 +18,11 @@ SYNTH_VT ?= RVT LVT
 EQCHECK_THREADS ?= 8
 EQCHECK_WALL_S ?= 1800
 
+# the project's own names for the equivalence check's settings and targets
+EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
+EQCHECK_HOLD ?= $(EQUIV_HOLD)
+EQCHECK_REMOVE ?= $(EQUIV_REMOVE)
+
 LEVELS ?= las_part las_top
 
 .PHONY: FORCE
@@ -110,3 +115,6 @@ sim-$(1):
 	done < build/$(1)/sim/runs.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call sim_rules,$(level))))
+
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level))
+$(foreach level,$(LEVELS),$(eval equiv-$(level): eqcheck-$(level)))
