@@ -56,8 +56,8 @@ ci-function:
 # the partition through global placement, held to its floorplan, and its
 # placed netlist proved equal to the RTL with scan held off
 ci-flow: place-las_part check-placed-las_part check-placed-bad-case check-floorplan-las_part check-floorplan-bad-case
-	$(MAKE) --no-print-directory eqcheck-las_part EQCHECK_NETLIST=$(BUILD)/las_part/placed.v \
-	  EQCHECK_HOLD=scan_en=0 EQCHECK_REMOVE=scan_out
+	$(MAKE) --no-print-directory equiv-las_part EQUIV_NETLIST=$(BUILD)/las_part/placed.v \
+	  EQUIV_HOLD=scan_en=0 EQUIV_REMOVE=scan_out
 
 # constraints and taps of both levels before routing
 ci-early: place-las_part synth-las_top
