@@ -16,9 +16,11 @@ port and register manual `doc/interface.rst`, the review table
 
 The picture is the routed top of run 05 (`runs/05_las_top_route_and_signoff.rst`).
 
-**Status: not signed off.** The partition is signed off; the top misses
-its static drop limit by a factor of three and has smaller open items. See
-"Closed and open".
+**Status: not signed off.** The partition passed its whole sign-off (run
+07); the last RTL change (`f4130f5`, in a top unit that the partition's
+bench includes) needs that run repeated. The top misses its static drop
+limit by a factor of three and has smaller open items. See "Closed and
+open".
 
 ## Targets and results
 
@@ -52,8 +54,10 @@ models and are estimates.
 
 Closed:
 
-* `las_part` is signed off: its whole sign-off run passes every check
-  (run 07, `runs/07_las_part_signed_off.rst`), with IR under both loads.
+* `las_part` passed its whole sign-off run, every check (run 07,
+  `runs/07_las_part_signed_off.rst`, RTL `0883e04`), with IR under both
+  loads. Its layout did not change since; the run is to be repeated on the
+  RTL of `f4130f5`, which changed a top unit that its bench includes.
 * The top meets setup and hold in every mode (func, shift, capture, bist)
   at SS, TT and FF and passes DRC, LVS and routing (run 05); equivalence,
   the RTL check, structure, the bench, coverage and mutants passed on the
@@ -75,8 +79,11 @@ Open (each row in `signoff/pending` with its figure):
   shift mode, from scan fill in the reset flop. The RTL fix (`f4130f5`)
   masks the internal resets with the scan-mode synchronizers; it passes
   the bench but has not been laid out and signed off yet.
-* Top electrical: `rd_valid` meets logic with no port buffer, since the
-  setup repair removed it.
+* Top electrical: on the latest layout 17 scan-enable pins at the write
+  port's beat register have 336 ps of slew against 320 ps; on the one
+  before, `rd_valid` had no port buffer, since the setup repair removed it.
+* Top RTL check and levels: the latest top layout was built from the RTL
+  before `f4130f5`, and the partition's passing run predates it too.
 * Top crossings: the last whole run began before the synchronizers'
   clears were listed (`764d6b1`); a crossings-only run after that passes.
 * Partition utilization 50.2% against 54%: the outline was derived from the
