@@ -103,3 +103,13 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 5,053
+   * - 09: top on the layout of 10:36 (RTL ``0883e04``)
+     - ``764d6b1`` configuration
+     - las_top
+     - whole sign-off, FAIL (ir 6.62%, gatesim, rtl, electrical, levels, record)
+     - met (slack passed)
+     - 0
+     - met
+     - not read
+     - 0
+     - not read
