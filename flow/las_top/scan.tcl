@@ -12,3 +12,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# The enable tree's leaves drive up to 24 scan-enable pins each, and at the
+# west end, among the write port's register and its hold buffers, the wires
+# to them are long: BUFx4 leaves reached 336 ps of slew there. The top's
+# leaves are BUFx8.
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match scan_en_tree_0_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    $inst swapMaster $leaf_buffer
+    $inst setDoNotTouch 1
+  }
+}
