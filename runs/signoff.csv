@@ -19,3 +19,24 @@ las_part,setup_slack_ns,0.07004
 las_part,synth_cells,15266
 las_part,timed_endpoints,20988
 las_part,wire_length_um,210022
+las_top,bench_read_latency_cycles,8
+las_top,bench_saturated_from_ns,1952
+las_top,bench_saturated_to_ns,4042
+las_top,bench_shift_from_ns,1408
+las_top,bench_shift_to_ns,3898
+las_top,bench_wave_pair_cycles,81
+las_top,bench_wave_read_cycles,64
+las_top,bench_wave_write_cycles,64
+las_top,cell_area_um2,5098.87
+las_top,core_area_um2,24615.3
+las_top,die_area_um2,70058.1
+las_top,excepted_endpoints,968
+las_top,exceptions,27
+las_top,hold_slack_ns,0.007986
+las_top,max_delays_ns,0.943
+las_top,period_ns,0.943
+las_top,power_mw,265.825
+las_top,setup_slack_ns,0.033128
+las_top,synth_cells,17056
+las_top,timed_endpoints,46762
+las_top,wire_length_um,603688
