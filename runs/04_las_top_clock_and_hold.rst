@@ -53,18 +53,32 @@ Three changes followed:
    * - routed views, LVT (scratch build)
      - up to 345 ps
      - 2 / 3,875
-   * - final layout (run 05)
+   * - run 05, layout of the first whole run
      - up to 320 ps
      - 5 / 3,503
+   * - run 05, layout of the second whole run
+     - up to 330 ps
+     - not kept / 5,391
+   * - run 05, layout of the third whole run
+     - up to 333 ps
+     - 1 / 4,532
 
-The count moves by several hundred between layouts of the same settings;
-the LVT tree took about a fifth off the latency in each pair that was
-compared. In the final layout 3,631 hold buffers (those of the ECO
-included) take 348 um2, 6.9% of the top's cell area against the 8% limit;
-the partition's 292 take 1.0% of its own.
+The count moves by hundreds to two thousand between layouts of the same
+settings; the LVT tree took about a fifth off the latency in each pair
+that was compared. In the layout of run 05's third whole run, 4,536 hold
+buffers take 421 um2, 8.25% of the top's cell area, over the 8% limit
+(6.9% in the layout before it); the partition's 292 take 1.0% of its own.
+Nearly all stand at the west end, in front of the write port register. A
+scratch build of that layout with a hold margin of 5 ps instead of 10 ps
+added 4,779 at global route, so the margin is not what sets the count.
+Clocking the write port register earlier than the mean, within the 47 ps
+port-skew bound, would shorten those paths' hold need; it was not tried.
 
-The spine macros hang on leaves 10 and 39 um from their clock pins. The
-page-table macro is then clocked about 45 ps after the registers around
-it (tree builder's estimate), which its read paths absorb: setup at
-sign-off is met by 4.9 ps in the worst mode and corner. A leaf nearer to
-its pin was not tried.
+The spine macros first hung on the nearest register leaf itself. The wire
+to the page-table macro's pin, 38 um from the leaf buffer, then loaded a
+leaf of 52 registers, and three of them broke the clock slew limit at the
+typical corner (63.8 ps against 60 ps, ``clocks`` item ``slew/func/TT``).
+Each macro now gets a buffer of its own beside its pin, of the leaf
+buffer's size and fed from the leaf buffer's input, so it sits at the
+leaves' depth without loading one; the next whole run passed all 38 clock
+items.

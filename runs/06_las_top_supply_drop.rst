@@ -28,12 +28,27 @@ M8 is the only layer that carries current across between bump columns (M7
 and M9 run north to south). Its straps were 2 um wide at a 6 um pitch
 after the wide-metal spacing was mended (run 05), a third of the layer for
 each rail. Straps under 0.5 um need only 0.04 um between them, so 0.48 um
-straps at a 1.04 um pitch give each rail 46% of the layer, about 1.4 times
-the conductance across. That cannot bring 7.5% to 2%. Passing needs a
-change to the plan: bumps closer than 100 um per rail across the partitions,
-a lower partition power at the workload, or a wider share of the limit at
-the top.
+straps at a 1.04 um pitch give each rail 46% of the layer. The next whole
+runs read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 straps
+     - VDD
+     - VSS
+   * - 2 um, 6 um pitch
+     - 7.49% (52.5 mV)
+     - 5.28% (37.0 mV)
+   * - 0.48 um, 1.04 um pitch
+     - 6.62% (46.4 mV)
+     - 5.04% (35.3 mV)
+
+Passing needs a change to the plan: bumps closer than 100 um per rail
+across the partitions, a lower partition power at the workload, or a wider
+share of the limit at the top. The top's check stays open with this
+figure.
 
 Not checked: the drop of the shift load at the top (``-D load=-shift``),
-which was not run on this layout, and the current density, which sign-off
-does not judge.
+which was not run on the final layout, and the current density, which
+sign-off does not judge.

@@ -113,3 +113,23 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - not read
+   * - 05: top, second whole run
+     - ``c58e0d7``
+     - las_top
+     - whole sign-off, 24 checks passed
+     - +23.8
+     - 0
+     - +9.6
+     - 799 (494)
+     - 0
+     - 5,040
+   * - 05: top, third whole run, recorded
+     - ``e1810ae``
+     - las_top
+     - whole sign-off, every layout item passed; open on crossings, ir and levels
+     - +33.1
+     - 0
+     - +8.0
+     - 777 (243)
+     - 0
+     - 5,099
