@@ -79,3 +79,10 @@ handle 0 are 00000011, expected 00000001``), and with it coverage, mutants
 and gatesim, which need every run to pass. That failure is not in the
 layout and is left to the bench and RTL. The six tracks that stay over the
 derated capacity routed with no violation.
+
+.. figure:: 03_las_part_congestion.png
+
+   The six gcells over the derated capacity after the repairs, in the
+   signed-off partition. Drawn by ``make congestion-las_part``
+   (``scripts/congestion_map.py``) from ``build/las_part/steps/5_1_grt.def``
+   and the router's report.

@@ -152,3 +152,10 @@ first route of an earlier layout left 340 tracks over; across the layouts
 of this record the count after repair ranged from 431 to 1,197. The
 spine's height and the macros' places are the plan's and were not
 changed here.
+
+.. figure:: 05_las_top_congestion.png
+
+   Gcells over the derated capacity after the repairs (red), over the
+   partitions and spine macros (blue), in the layout of the third whole
+   run. Drawn by ``make congestion-las_top`` (``scripts/congestion_map.py``)
+   from ``build/las_top/steps/5_1_grt.def`` and the router's report.
