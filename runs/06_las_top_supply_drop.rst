@@ -49,6 +49,13 @@ across the partitions, a lower partition power at the workload, or a wider
 share of the limit at the top. The top's check stays open with this
 figure.
 
-Not checked: the drop of the shift load at the top (``-D load=-shift``),
-which was not run on the final layout, and the current density, which
-sign-off does not judge.
+The shift load (``-D load=-shift --only power,ir``) on the same layout read
+1.97% on VDD and 1.82% on VSS, worst at the descriptor macro (13.8 mV),
+at 7.1 mW. That figure is low: the partitions counted only what their
+Liberty views state, because the partition's shift-load run on hand was a
+partial one (power and drop alone, 28.6 mW and a passing drop), which the
+top does not take as the block's own run. A whole shift-load run of the
+partition, then of the top, is needed before the shift figure means
+anything.
+
+Not checked: the current density, which sign-off does not judge.
