@@ -91,7 +91,7 @@ reason = "the core reset has no clock outside and enters through its two-flop sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_sched.done", "u_mbist_sched.running", "u_regport.acknowledge_level", "u_regport.core_busy", "u_regport.request_level", "u_clock_reset.core_up", "u_mbist_sched.u_control_sync.sync_stage2[0]", "u_tap.control"]
-gated_by = ["u_clock_reset.core_rst_n_int", "u_clock_reset.reg_rst_n_int"]
+gated_by = ["u_clock_reset.core_reset_done", "u_clock_reset.reg_reset_done", "u_clock_reset.u_core_scan_sync.sync_stage2", "u_clock_reset.u_reg_scan_sync.sync_stage2"]
 reason = "memory-test status and control, the register port's request and acknowledge levels and the core's reset state, each into the other clock through a two-flop synchronizer, which the receiving domain's internal reset clears"
 
 [[crossing]]

@@ -30,17 +30,17 @@ models and are estimates.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +70.0 ps; top +4.9 ps | 07 `81b1ec8`; 05 `2b1bc7c` | met |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +10.3 ps; top +5.5 ps | 07; 05 | met |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +70.0 ps; top +33.1 ps | 07 `81b1ec8`; top third whole run, recorded at `8fb3f69` | met |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +10.3 ps; top +8.0 ps | 07; `8fb3f69` | met |
 | shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | partition +5.29 ns setup; top met in all 96 slack items | 07; 05 | met |
 | port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated | held by the sign-off `sdc` check at both levels | 07; 05 | met |
 | read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 07 | met |
 | SLVT share | at most 25% of cells | partition 0.5%, top 10.9% (flow reports) | 07; flow report of the top at `0883e04` | met |
 | partition utilization after routing | 54% | 50.2% | 03 `81b1ec8` | missed |
 | top channel between partitions | at most 12 um | 10.008 um | 05 | met |
-| hold buffers | under 8% of cell area | partition 1.0%, top 7.9% (trial layout of the own checks) | own check `metrics` | met, not rerun on run 08 |
-| static drop, functional load (estimate) | 0.4% partition, 2.0% top | partition 0.340%; top 7.49% VDD, 5.28% VSS (6.62% and 5.04% with the denser M8, in a stopped run) | 07; 05, 08 | partition met, top missed |
-| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.132%; top not run | 07 | top open |
+| hold buffers | under 8% of cell area | partition 1.0%, top 8.25% | flow reports of the final layouts | partition met, top missed |
+| static drop, functional load (estimate) | 0.4% partition, 2.0% top | partition 0.340%; top 6.62% VDD, 5.04% VSS | 07; `8fb3f69` | partition met, top missed |
+| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.132%; top 1.97%, read too low since the partitions counted only their Liberty power | 07; `af7474c` | top open |
 | scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of about 223 | floorplan check | met |
 | scan shift of all 68 chains on four phases, final netlist | every bit | 68 of 68 chains pass | own check `scan-shift`, layout of `0883e04` | met |
 | memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist` | met |
@@ -74,24 +74,18 @@ Open (each row in `signoff/pending` with its figure):
   banks, where the plan assumed 24 mW; the bump pitch and the share of the
   limit do not cover that density (`runs/06_las_top_supply_drop.rst`). The
   shift load has not been run at the top.
-* Top gate-level simulation: in the register-port reset run on the final
-  netlist, `reg_rdata_valid` rose in the first register-clock cycle after
-  shift mode, from scan fill in the reset flop. The RTL fix (`f4130f5`)
-  masks the internal resets with the scan-mode synchronizers; it passes
-  the bench but has not been laid out and signed off yet.
-* Top electrical: on the latest layout 17 scan-enable pins at the write
-  port's beat register have 336 ps of slew against 320 ps; on the one
-  before, `rd_valid` had no port buffer, since the setup repair removed it.
-* Top RTL check and levels: the latest top layout was built from the RTL
-  before `f4130f5`, and the partition's passing run predates it too.
-* Top crossings: the last whole run began before the synchronizers'
-  clears were listed (`764d6b1`); a crossings-only run after that passes.
+* Top gate-level simulation, RTL check, electrical and crossings: mended;
+  the top's third whole run (figures recorded at `8fb3f69`) passes them,
+  and a crossings-only run passes with the synchronizers' clears listed.
+* Top `levels`: the partition's passing run predates `f4130f5`, which its
+  bench includes, so the partition's run is to be repeated.
+* Hold buffers at the top: 8.25% of cell area against 8%, nearly all
+  before the west write-port register.
 * Partition utilization 50.2% against 54%: the outline was derived from the
   first synthesis with a margin that routing did not use.
 * Flat timing across the hierarchy has run only on a trial layout (setup
   -8.9 ps at an input, shift hold -242 ps in the register port, both
   mended since in the layout); it has not run on the final layouts.
-* The top's `record` has no row until a passing whole run.
 * Hand-off: the top's own abstract and timing model are not written; the
   partition's are.
 
