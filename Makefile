@@ -68,10 +68,12 @@ check-placed-las_part check-placed-las_top: check-placed-%: $(BUILD)/%/placed.de
 	$($*_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
 
 # sign-off: the partition first, since the top reads its run; each load is a
-# run of its own, and the project's own checks follow
+# run of its own, and the project's own checks follow. The partition's shift
+# load is a whole run, because the top counts a block's power only from a
+# run that passed.
 signoff-las_part: final-las_part views-las_part
 	signoff run signoff/las_part.toml
-	signoff run signoff/las_part.toml -D load=-shift --only power,ir
+	signoff run signoff/las_part.toml -D load=-shift
 
 signoff-las_top: signoff-las_part final-las_top
 	signoff run signoff/las_top.toml
@@ -92,11 +94,12 @@ define ir_map
 	  --limit-pct $(4) --supply 0.7 $(if $(filter VSS,$(2)),--ground)
 endef
 
-handoff:
+handoff: views-las_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
 	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v) $(HANDOFF)/
 	cp $(BUILD)/las_part/views/las_part.lef $(BUILD)/las_part/views/las_part_*.lib $(HANDOFF)/
+	cp $(BUILD)/las_top/views/las_top.lef $(BUILD)/las_top/views/las_top_*.lib $(HANDOFF)/
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp -r constraints/. $(HANDOFF)/constraints/
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true

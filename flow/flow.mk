@@ -63,7 +63,7 @@ STEP_CHAIN = \
 las_part_2_1_floorplan_SCRIPTS = las_part/pins.tcl common/pin_util.tcl common/scan_swap.tcl
 las_part_2_2_floorplan_macro_SCRIPTS = las_part/banks.tcl
 las_part_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
-las_part_2_4_floorplan_pdn_SCRIPTS = las_part/pdn.tcl common/supplies.tcl
+las_part_2_4_floorplan_pdn_SCRIPTS = las_part/pdn.tcl las_part/supply_pins.tcl common/supplies.tcl
 las_part_3_1_place_gp_skip_io_SCRIPTS = common/scan_stitch.tcl common/scan_enable_tree.tcl common/supplies.tcl
 las_top_2_1_floorplan_SCRIPTS = las_top/pins.tcl common/pin_util.tcl common/scan_swap.tcl
 las_top_2_2_floorplan_macro_SCRIPTS = las_top/macros.tcl
@@ -284,6 +284,22 @@ $(PART_VIEWS) &: $(BUILD_DIR)/las_part/steps/6_report.def $(FLOW_DIR)/common/vie
 	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=0
 	$(las_part_MAKE) run CORNERS=typical RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=0
+
+# Views of the routed top for chip integration, in functional mode: the LEF
+# abstract and one Liberty model a corner, each in its own session.
+TOP_VIEWS_DIR = $(BUILD_DIR)/las_top/views
+TOP_VIEWS = $(TOP_VIEWS_DIR)/las_top.lef $(TOP_VIEWS_DIR)/las_top_slow.lib $(TOP_VIEWS_DIR)/las_top_fast.lib
+
+.PHONY: views-las_top
+views-las_top: $(TOP_VIEWS)
+
+$(TOP_VIEWS) &: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
+    $(PROJECT_DIR)/constraints/las_top_views.sdc $(las_top_SDC_PARTS)
+	@mkdir -p $(TOP_VIEWS_DIR)
+	$(las_top_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=1
+	$(las_top_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=0
 
 # Views of the placed partition for the top, one corner a session, from
 # the SDC without its driving cells: with several corners loaded every view

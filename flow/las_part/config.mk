@@ -38,17 +38,16 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
 # the 1 um keep-outs.
 #
 # Height: utilization is cell area over core area less the banks, 54% after
-# routing. From the first synthesis of the RTL:
-#   logic                                                 2,070.4 um2 (15,173 cells, 2,332 flops)
-#   scan flops, 0.0729 um2 more each                      2,240.4
-#   taps, port buffers, scan_en tree, early repair, placed  2,462.8
-#   tree, hold buffers and timing repair, allowed 10%     2,709.1
-#   core area = 8 * 702.24 + 2,709.1 / 0.54 = 10,634.7 um2
-#   core height = 10,634.7 / 159.84 = 66.53 um, so 247 rows (66.69 um)
+# routing. The first synthesis allowed 10% for the tree and repair and came
+# out at 50% after routing. The routed cell area, 2,515.3 um2 (17,535
+# cells), sets it instead:
+#   core area = 8 * 702.24 + 2,515.3 / 0.54 = 10,275.8 um2
+#   core height = 10,275.8 / 159.84 = 64.29 um, so 239 rows (64.53 um),
+#   which leaves about 1% for cells that a new placement adds
 # The die adds 1.08 um below the core for the pins and one row (0.27 um)
-# above it, so that the rails stay off the edge: 160.056 x 68.04 um.
-export DIE_AREA = 0 0 160.056 68.04
-export CORE_AREA = 0.108 1.08 159.948 67.77
+# above it, so that the rails stay off the edge: 160.056 x 65.88 um.
+export DIE_AREA = 0 0 160.056 65.88
+export CORE_AREA = 0.108 1.08 159.948 65.61
 
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -56,6 +55,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/las_part/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/las_part/banks.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/las_part/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/las_part/supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # placement
