@@ -269,8 +269,9 @@ with 5 um channels and keep-outs need about 154 um, so the partition is
 about 160 um wide. The staging buffer, rotator and arbitration fill the band
 between the banks and the port edge; all pins are on M5 along that edge.
 Utilization (standard cells, taps, buffers and clock cells over the core
-area less the macros) is 54% after routing, and the height follows from the
-synthesized area.
+area less the macros) is 54% after routing. The height follows from the
+routed cell area of the first full pass, 2,515 um2, which gives 239 rows
+and a partition of 160.056 x 65.88 um.
 
 Spine. At its middle the spine carries 512 write bits to the east
 partitions, 512 read bits from the west ones and control, about 1,100
@@ -290,7 +291,7 @@ Power grid and IR drop
      - plan
    * - las_part
      - M1, M2 rails; M5, M6 straps
-     - M6 straps are the block's supply pins; banks joined on M4 and M5
+     - M6 straps are the block's supply pins, each cut into pin shapes of about 10 um so that the top's analysis feeds the block along its whole width; banks joined on M4 and M5
    * - las_top
      - M1, M2 rails and M5, M6 straps in the spine; M7, M8, M9 mesh
      - M7 straps land on the partitions' M6 pins; M8 and M9 carry power only
