@@ -153,7 +153,10 @@ its low word for ``i < 4`` and its high word otherwise. The response's time
 and its zero flag travel in the top's own pipeline; a conflicting pair
 takes one more cycle from R5 onwards. The command engine takes the
 descriptor and page-table macros for one cycle each by holding ``rd_ready``
-low for one cycle.
+low for one cycle. Outside memory test a bank is read only for the words of
+a read command: the four banks of a pair at edge 5, or of a conflicting pair
+only A's two at edge 5 and B's two at edge 6; a request answered with zeros
+may leave its banks unread.
 
 Read priority and starvation. A bank read has priority over a staged write.
 Reads that keep hitting the same banks (vertices 0 and 1 of group 0 every
