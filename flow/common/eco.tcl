@@ -11,6 +11,9 @@ if { $scripts == {} } {
   # again on extracted wires, as sign-off reads them.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # timing sees the extracted wires only once they are read back as SPEF
+  write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
   set ::clock_tree_built 1
   read_sdc $::env(LAS_SDC)
   set_propagated_clock [all_clocks]

@@ -7,6 +7,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# Timing sees the extracted wires only once they are read back as SPEF.
+set spef $::env(REPORT_FILE).spef
+write_spef $spef
+read_spef $spef
+
 # The constraints are read on the extracted wires, as sign-off reads them,
 # since port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -9,6 +9,11 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# Timing sees the extracted wires only once they are read back as SPEF.
+set spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).spef
+write_spef $spef
+read_spef $spef
+
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if { $::env(VIEWS_LEF) } {
