@@ -10,16 +10,19 @@ set die_width [ord::dbu_to_microns [$die dx]]
 
 define_pdn_grid -name core -voltage_domains CORE
 
-# Rails, and M5 and M6 straps where the top has cells. M6 carries most of
-# the wires across the spine's centre, and all of them over the page-table
-# macro, so its straps stand 10.8 um apart, the pitch of the M7 straps.
+# Rails, and M5 and M6 straps where the top has cells. Vias are costly
+# here (11.8 ohm a V4 or V5 cut), so the spine's drop is mostly in the
+# stacks from its rails to M7, and the straps stand close: at pitches of
+# 5.4 um on M5 and 10.8 um on M6 and M7 the spine's cells dropped up to
+# 10 mV at the read port end, and the descriptor macro 32 mV. M6 carries
+# most of the wires across the spine's centre, so its straps stay narrow.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 
 # M7 over the whole die, landing on the partitions' M6 pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 
 # M8 is a dense mesh that carries current between a rail's bump columns,
 # which stand 100 um apart. Straps of 0.5 um and over need 0.5 to 1 um
@@ -56,7 +59,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells las_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# spine macros: their M4 supply bars meet the M5 straps
-define_pdn_grid -name spine_macros -macro -cells {fakeram7_256x32 fakeram7_64x28} -voltage_domains CORE \
+# page-table macro: its M4 supply bars meet the M5 straps
+define_pdn_grid -name page_table -macro -cells fakeram7_256x32 -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid spine_macros -layers {M4 M5}
+add_pdn_connect -grid page_table -layers {M4 M5}
+
+# The descriptor macro draws its 6 mA from 15 x 6 um, between two M6
+# straps of the core grid, and dropped 7 mV more than the cells beside it.
+# Its own M5 and M6 straps stand twice as dense over it.
+define_pdn_grid -name descriptor -macro -cells fakeram7_64x28 -voltage_domains CORE \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_stripe -grid descriptor -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid descriptor -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
+add_pdn_connect -grid descriptor -layers {M6 M7} -cut_pitch {0.34 0.08}
