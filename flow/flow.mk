@@ -73,6 +73,7 @@ las_top_3_1_place_gp_skip_io_SCRIPTS = las_top/scan.tcl common/scan_stitch.tcl c
   common/supplies.tcl
 las_part_4_1_cts_SCRIPTS = common/post_cts.tcl
 las_top_4_1_cts_SCRIPTS = common/post_cts.tcl las_top/macro_clocks.tcl
+las_top_5_1_grt_SCRIPTS = las_top/hold_cells.tcl
 
 # ECO scripts on the routed database, in name order: those of every level,
 # then the level's own

@@ -17,11 +17,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_libs) $(PART_ABSTRACT_DIR)/
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_libs) $(PART_ABSTRACT_DIR)/las_part_fast.lib
 
-# The platform bars every xp cell. The top frees the HB delay cells for hold
-# repair, which pads about 1,100 write-port inputs: a buffer gives too little
-# delay for its area, and buffers took 9.6% of the top's cell area.
-override DONT_USE_CELLS = A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* *x1p*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export DONT_USE_CELLS
 
 export LAS_SDC = $(SDC_FILE)
@@ -72,6 +68,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/las_top/hold_cells.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/layer_rc.tcl
