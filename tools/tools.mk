@@ -100,6 +100,9 @@ $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 SIM_MODELS ?= $(wildcard tb/macros/*.sv tb/cells/*.sv)
 SIM_SEED ?= 1
 
+# the bench has no timescale of its own, and its clocks need steps below 1 ns
+SIM_TIMESCALE ?= 1ns/1ps
+
 define sim_rules
 .PHONY: sim-$(1)
 sim-$(1):
@@ -109,7 +112,7 @@ sim-$(1):
 	while read -r run; do \
 	  log=build/$(1)/sim/run_$$$$(echo "$$$$run" | tr -c 'A-Za-z0-9=\n' '_').log; \
 	  echo "$$$$run"; \
-	  $(POPPY) sim --top $$(call json_field,$$($(1)_json),["bench"]["top"]) --seed $(SIM_SEED) \
+	  $(POPPY) sim --top $$(call json_field,$$($(1)_json),["bench"]["top"]) --seed $(SIM_SEED) --timescale $(SIM_TIMESCALE) \
 	    $$($(1)_rtl) $$(SIM_MODELS) $$(call json_field,$$($(1)_json),["bench"]["files"]) $$$$run > $$$$log 2>&1 \
 	    && tail -n 1 $$$$log | grep -qx "BENCH PASS" || { tail -n 20 $$$$log; exit 1; }; \
 	done < build/$(1)/sim/runs.txt
