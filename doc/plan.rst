@@ -156,7 +156,9 @@ descriptor and page-table macros for one cycle each by holding ``rd_ready``
 low for one cycle. Outside memory test a bank is read only for the words of
 a read command: the four banks of a pair at edge 5, or of a conflicting pair
 only A's two at edge 5 and B's two at edge 6; a request answered with zeros
-may leave its banks unread.
+may leave its banks unread. In the cycles after shift mode ends, before the
+core reset reaches the partitions, the shifted register state may read and
+write the banks, so their contents after a scan session are undefined.
 
 Read priority and starvation. A bank read has priority over a staged write.
 Reads that keep hitting the same banks (vertices 0 and 1 of group 0 every
