@@ -19,8 +19,12 @@ checkout.
      - contents
    * - ``las_top.gds``, ``las_part.gds``
      - layouts; the top's GDS holds the partition as a cell
+   * - ``las_top.lef``
+     - the top's abstract for the core's floorplan: outline, pins, obstructions, M9 supply straps
+   * - ``las_top_slow.lib``, ``las_top_fast.lib``
+     - the top's timing model in the functional mode, one corner each, each written in a session of its own from constraints without driving cells; the test modes are timed with the netlist and the constraints below
    * - ``las_part.lef``
-     - the partition's abstract: outline, pins, obstructions, M6 supply pins
+     - the partition's abstract: outline, pins, obstructions, M6 supply pins in pieces of about 10 um
    * - ``las_part_slow.lib``, ``las_part_fast.lib``, ``las_part_typical.lib``
      - the partition's timing model, one corner each, each written in a session of its own from constraints without driving cells
    * - ``las_top.v``, ``las_part.v``
@@ -42,7 +46,8 @@ phases must come from one 100 MHz source with rising edges 2.5 ns apart,
 phase 0 first; the top shifts on phase 0. Each reset may be asserted at any
 time; ``core_rst_n`` and ``reg_rst_n`` must be held for at least two cycles
 of their own clock, and ``jtag_trst_n`` needs no clock. After a scan test,
-leaving shift mode resets the core and register-port domains by itself.
+leaving shift mode resets the core and register-port domains by itself;
+the banks' contents are then undefined.
 
 Test
 ----

@@ -133,3 +133,23 @@ and the spine macros rest on their typical-only models.
      - 777 (243)
      - 0
      - 5,099
+   * - 10: partition at 239 rows, supply pins in pieces
+     - ``035a9b7``
+     - las_part
+     - whole sign-off, PASS in both loads, recorded
+     - +45.4
+     - 0
+     - +6.6
+     - 25 gcells after repairs
+     - 0
+     - 2,473
+   * - 11: top on the partition of run 10, denser spine grid, views with wires, ECO in two modes
+     - ``7431aa6``
+     - las_top
+     - whole sign-off, all but gatesim passed (bench mended in ``ec879a6``)
+     - +11.4
+     - 0
+     - +7.6
+     - 448 gcells after repairs
+     - 0
+     - 4,986
