@@ -96,6 +96,18 @@ functional setup, and repairs setup with a 10 ps margin before it
      - -1.5 ps
      - 4.8%
 
+Congestion at the spine's centre
+--------------------------------
+
+The denser M5, M6 and M7 straps take tracks from the spine. After the
+global route's repairs its congestion report (``make congestion-las_top``)
+lists 875 gcells over capacity, all at the spine's centre over and beside
+the page-table and descriptor macros, the tightest at (157.3, 63.8) um with
+106% of what detailed routing can fill. Detailed routing ended with no
+marker.
+
+.. image:: 11_las_top_congestion.png
+
 Whole run
 ---------
 
