@@ -153,3 +153,13 @@ and the spine macros rest on their typical-only models.
      - 448 gcells after repairs
      - 0
      - 4,986
+   * - 12: final whole runs, bench of ``ec879a6``
+     - ``8bdc6e3``
+     - both
+     - whole sign-off, PASS at both levels, recorded
+     - +45.4 and +11.4
+     - 0
+     - +6.6 and +7.6
+     - as in 10 and 11
+     - 0
+     - 2,473 and 4,986

@@ -16,11 +16,11 @@ port and register manual `doc/interface.rst`, the review table
 
 The picture is the routed top of run 11 (`runs/11_las_top_drop_views_and_hold.rst`).
 
-**Status: not signed off.** Both levels pass every check of their sign-off
-runs on the final layouts (run 12). One item of the project's own flat
-timing check stays open: a hold check in shift mode at FF misses by 3.1 ps
-when the port budget is taken over the registers of both levels. See
-"Closed and open".
+**Status: not signed off.** Both levels give SIGNOFF PASS in whole runs on
+the final layouts (run 12, `runs/12_final_whole_runs.rst`), and all of the
+project's own checks pass but one item of flat timing: a hold check in
+shift mode at FF misses by 3.1 ps when the port budget is taken over the
+registers of both levels. See "Closed and open".
 
 ## Targets and results
 
@@ -55,9 +55,12 @@ models and are estimates.
 
 Closed:
 
-* Both levels pass their whole sign-off runs on the final layouts, the
-  partition under both loads (run 12, partition layout of run 10, top
-  layout of run 11).
+* Both levels pass their whole sign-off runs on the final layouts: SIGNOFF
+  PASS for `las_part` and `las_top` (run 12, partition layout of run 10,
+  top layout of run 11), and the shift load's drop at both levels.
+* Hand-off: `make handoff` writes the GDS, netlists, both levels' abstracts
+  and timing views, SPEF, constraints, pin order and drop maps of both
+  loads.
 * The top's static drop, which missed by three times in run 06, passes at
   1.91% against its 2.0% share: the partition's supply pins are cut into
   10 um pieces, the spine's straps are denser, and the descriptor macro has
