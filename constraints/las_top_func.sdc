@@ -14,16 +14,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk_phase*]
 
 # The scan inputs have no clock outside shift mode, and with scan_en held at 0 the flops
-# never select them, so they keep only a bound: the specification's 4 ns for the scan
-# ports. A bound of one period ended at the partitions' pins here but at their chains'
-# first flops in flat timing, which missed it by up to 88 ps.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 4000
+# never select them, so they are bounded like other asynchronous inputs.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 943
 set_false_path -hold -from [get_ports scan_in*]
 
 # Outside shift mode each chain end is gated with scan_mode, so the scan outputs
 # are held at 0; those of the partitions' chains pass through the top, and are
 # bounded the same way.
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 4000
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 943
 set_false_path -hold -to [get_ports scan_out*]
 
 source $top/electrical.sdc

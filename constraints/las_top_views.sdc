@@ -12,9 +12,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk_phase*]
 
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 4000
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 943
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 4000
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 943
 set_false_path -hold -to [get_ports scan_out*]
 
 set_load 10 [all_outputs]
