@@ -145,8 +145,12 @@ passed 24 of 24.
      - 3,217, 4.8% of the cell area
 
 Flat timing of this layout with the partition of run 10 (own check
-``flat-timing``, sign-off's parasitics of both levels) passes every mode and
-corner but one item: shift mode at FF, hold at ``u_read_port.request_conflict``
+``flat-timing``, sign-off's parasitics of both levels) first missed the
+functional mode's one-period bound on the unused scan inputs by up to
+88 ps: the top's own timing ends that bound at the partitions' pins, flat
+timing at their chains' first flops. With the scan ports' 4 ns bound it
+passed every mode and corner but one item (run 12 says why that bound was
+taken back): shift mode at FF, hold at ``u_read_port.request_conflict``
 from ``rd_vertex_a[4]``, -3.1 ps. Flat timing takes the port budget from the
 mean clock arrival over every phase-0 register, partition 0's included,
 which lies 49 ps before this register; the top's sign-off passes the same

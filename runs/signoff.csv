@@ -53,10 +53,10 @@ las_top,die_area_um2,68631.9
 las_top,excepted_endpoints,968
 las_top,exceptions,27
 las_top,hold_slack_ns,0.00764
-las_top,max_delays_ns,4.943
+las_top,max_delays_ns,0.943
 las_top,period_ns,0.943
 las_top,power_mw,265.676
 las_top,setup_slack_ns,0.011422
-las_top,synth_cells,17038
+las_top,synth_cells,17056
 las_top,timed_endpoints,46762
 las_top,wire_length_um,607688

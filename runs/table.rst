@@ -154,9 +154,9 @@ and the spine macros rest on their typical-only models.
      - 0
      - 4,986
    * - 12: final whole runs, bench of ``ec879a6``
-     - ``8bdc6e3``
+     - ``8bdc6e3`` (partition), ``e4e2ef9`` (top, repeated with the committed constraints)
      - both
-     - whole sign-off, PASS at both levels, recorded
+     - whole sign-off, recorded: PASS at both levels (the top twice, both PASS)
      - +45.4 and +11.4
      - 0
      - +6.6 and +7.6

@@ -17,10 +17,11 @@ port and register manual `doc/interface.rst`, the review table
 The picture is the routed top of run 11 (`runs/11_las_top_drop_views_and_hold.rst`).
 
 **Status: not signed off.** Both levels give SIGNOFF PASS in whole runs on
-the final layouts (run 12, `runs/12_final_whole_runs.rst`), and all of the
-project's own checks pass but one item of flat timing: a hold check in
-shift mode at FF misses by 3.1 ps when the port budget is taken over the
-registers of both levels. See "Closed and open".
+the final layouts (run 12, `runs/12_final_whole_runs.rst`), and the
+project's own checks pass except flat timing, which misses two items: the
+unused scan inputs' one-period bound in the functional mode (by up to
+88 ps inside the partitions) and one hold check in shift mode at FF (by
+3.1 ps). See "Closed and open".
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ models and are estimates.
 | shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | partition +5.29 ns, top +366 ps setup | 10; 11 | met |
 | port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated | held by the sign-off `sdc` and `clocks` checks at both levels | 10; 11 | met |
 | read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 10 | met |
-| flat timing across both levels, every mode at SS and FF | slack >= 0 | setup +6.1 ps; hold met but shift at FF, -3.1 ps at one input | own check `flat-timing`, layouts of 10 and 11 | one item missed |
+| flat timing across both levels, every mode at SS and FF | slack >= 0 | clocked setup +6.1 ps, hold +12.1 ps in func; scan inputs' bound -88 ps; shift hold at FF -3.1 ps at one input | own check `flat-timing`, layouts of 10 and 11 | two items missed |
 | SLVT share | at most 25% of cells | partition 0.4%, top 15.8% (flow reports) | 10; 11 | met |
 | partition utilization after routing | 54% | 53.7% | own check `metrics`, 10 | met |
 | top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 11 | met |
@@ -75,12 +76,19 @@ Closed:
 
 Open (in `signoff/pending` with its figure):
 
-* Flat timing: shift mode at FF, hold at `u_read_port.request_conflict`
+* Flat timing, functional mode at SS: the unused scan inputs carry a
+  one-period bound, which the top's own timing ends at the partitions'
+  pins and flat timing at the chains' first flops inside them, missed by
+  up to 88 ps at seven endpoints. The scan ports' 4 ns bound passed flat
+  timing, but that file is also synthesis's constraint and the change
+  altered the top's netlist and layout, so it was taken back
+  (`runs/12_final_whole_runs.rst`).
+* Flat timing, shift mode at FF: hold at `u_read_port.request_conflict`
   from `rd_vertex_a[4]` misses by 3.1 ps. Flat timing takes the port
   budget from the mean clock arrival over the registers of both levels,
   which lies 49 ps before this register; the top's own sign-off passes the
   same check. The path has 13.5 ps of functional setup slack at SS, so the
-  hold padding that would close it breaks setup.
+  hold padding that would close it costs setup.
 
 RTL freeze: declared at `f4130f5`. Later RTL changes need a reason from a report, a review or a failing test.
 
