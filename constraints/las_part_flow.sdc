@@ -16,5 +16,9 @@ source $partition/spine_ports.sdc
 
 # scan_en is steady for several shift cycles before and after each capture, so it is
 # given the whole period rather than the spine budget
+# With scan_en free the scan inputs feed the chains' first flops on the core clock, so
+# they are timed as the other spine inputs are, for hold repair.
+set_input_delay {*}$core_arrival -max $spine_input [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]

@@ -14,3 +14,10 @@ set_case_analysis 0 [get_ports scan_clk]
 source $partition/electrical.sdc
 source /opt/signoff/sdc.tcl
 source $partition/spine_ports.sdc
+
+# Outside shift mode the scan inputs carry nothing that is captured (scan_en is 0): they
+# are bounded by the specification's scan-port budget, 4 ns, without clock latency and
+# without a hold check, as at the top (the plan, "Timing budgets"). The scan outputs are
+# gated to 0 by scan_mode here, so no path reaches them.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 4000
+set_false_path -hold -from [get_ports scan_in*]

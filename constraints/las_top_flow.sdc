@@ -24,6 +24,7 @@ set_false_path -from [get_clocks scan_clk_phase*] -to [get_clocks {core_clk reg_
 
 source $top/electrical.sdc
 source /opt/signoff/sdc.tcl
+source $top/port_clock.sdc
 source $top/write_port.sdc
 source $top/read_port.sdc
 source $top/register_port.sdc
@@ -51,7 +52,7 @@ foreach phase {0 1 2 3} {
         lappend chain_inputs "scan_in\[$chain\]"
         lappend chain_outputs "scan_out\[$chain\]"
     }
-    set phase_arrival [at_mean_arrival scan_clk_phase$phase]
+    set phase_arrival [port_clock scan_clk_phase$phase]
     set_input_delay {*}$phase_arrival -max 4000 [get_ports $chain_inputs]
     set_input_delay {*}$phase_arrival -min 0 [get_ports $chain_inputs]
     set_output_delay {*}$phase_arrival -max 4000 [get_ports $chain_outputs]

@@ -13,19 +13,20 @@ set_case_analysis 0 [get_ports scan_en]
 # still show an arc from those inputs, so they are held.
 set_case_analysis 0 [get_ports scan_clk_phase*]
 
-# The scan inputs have no clock outside shift mode, and with scan_en held at 0 the flops
-# never select them, so they are bounded like other asynchronous inputs.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 943
+# Outside shift mode the scan ports carry nothing that is captured: scan_en is 0, so no
+# flop selects its scan input, and scan_mode gates every chain's end to 0. They are
+# bounded by the specification's scan-port budget, 4 ns, from the scan inputs to the
+# chains' first flops and from the chains' last flops to the scan outputs, without
+# clock latency and without a hold check (the plan, "Timing budgets"). The partitions'
+# own constraints bound their scan ports alike.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 4000
 set_false_path -hold -from [get_ports scan_in*]
-
-# Outside shift mode each chain end is gated with scan_mode, so the scan outputs
-# are held at 0; those of the partitions' chains pass through the top, and are
-# bounded the same way.
-set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 943
+set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 4000
 set_false_path -hold -to [get_ports scan_out*]
 
 source $top/electrical.sdc
 source /opt/signoff/sdc.tcl
+source $top/port_clock.sdc
 source $top/write_port.sdc
 source $top/read_port.sdc
 source $top/register_port.sdc

@@ -14,6 +14,7 @@ set_case_analysis 0 [get_ports {core_clk reg_clk}]
 
 source $top/electrical.sdc
 source /opt/signoff/sdc.tcl
+source $top/port_clock.sdc
 source $top/jtag_port.sdc
 source $top/shift_ports.sdc
 source $top/shift_crossings.sdc

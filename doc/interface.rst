@@ -6,7 +6,11 @@ and of its partition ``las_part``. It is written to be verified from: the
 testbench and the reference model (``model/las_model.py``) follow it, and
 the RTL is held to it. Cycle numbers count core clock cycles, and a transfer
 is accepted in a cycle in which its valid and ready are both high at the
-rising edge that ends the cycle.
+rising edge that ends the cycle. That edge is the clock as the top's own
+registers receive it: every port of ``las_top`` is registered next to its
+pins by a register of the top, and the port budgets of the specification
+(*Timing budgets*) count from the mean arrival of the port's clock at the
+top's registers, not at the partitions'.
 
 Ports of las_top
 ----------------

@@ -172,7 +172,7 @@ reset-xprop-bad-case:
 
 # flat timing of the top with its four partition copies, one session per mode and corner
 
-FLAT_MODES := func shift bist
+FLAT_MODES := func shift capture bist
 FLAT_CORNERS := SS FF
 FLAT_TIMEOUT := 1200
 FLAT_CASE := tests/cases/flat_timing_hold_uncertainty.sdc

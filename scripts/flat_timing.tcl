@@ -19,6 +19,46 @@ foreach copy {u_part0 u_part1 u_part2 u_part3} {
     read_spef -path $copy $::env(FLAT_PART_SPEF)
 }
 
+# Port budgets at the top's ports count from the mean clock arrival at the top's own
+# registers (the plan, "Timing budgets"): the top's constraints name the register for
+# them through port_clock, which in the top's own runs, where the partitions are
+# timing views without registers, is the register nearest the mean of the top's
+# registers. Here the partitions' registers are loaded too, so the same mean is taken
+# over the top's registers alone.
+proc ::flat_port_clock {clock} {
+    if {!$::clock_tree_built} {
+        return [list -clock $clock]
+    }
+    foreach other [all_clocks] {
+        if {![get_property $other is_virtual]} {
+            set_propagated_clock $other
+        }
+    }
+    set sinks {}
+    foreach pin [all_registers -edge_triggered -rise_clock [get_clocks $clock] -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_part*/* $name]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {[string match -nocase *inf* "$early $late"]} {
+            continue
+        }
+        lappend sinks [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $sinks]} {
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap sink $sinks {
+        list [expr {abs([lindex $sink 1] - $mean)}] [lindex $sink 0]
+    }]]]
+    set chosen [lindex $ranked 0 1]
+    set ::flat_port_reference($clock) [list $chosen $mean [llength $sinks]]
+    return [list -clock $clock -reference_pin [get_pins $chosen]]
+}
+
 # constraints of the mode
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 source $::env(FLAT_SDC)
@@ -106,6 +146,16 @@ set stream [open [file join $out clocks.rpt] w]
 puts $stream $skew
 puts $stream $latency
 close $stream
+
+# the port references taken, the clock arrivals by level and the paths by class
+set stream [open [file join $out references.rpt] w]
+foreach clock [lsort [array names ::flat_port_reference]] {
+    lassign $::flat_port_reference($clock) pin mean count
+    puts $stream "$clock: mean arrival [format %.1f $mean] over $count registers of the top, reference $pin"
+}
+close $stream
+source [file join [file dirname [info script]] timing_classes.tcl]
+timing_classes [file join $out classes.rpt]
 
 puts $summary "$mode $corner done"
 close $summary

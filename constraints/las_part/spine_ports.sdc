@@ -27,8 +27,8 @@ set_input_delay {*}$core_arrival -min 0 $read_inputs
 set_output_delay {*}$core_arrival -max $spine_output $read_outputs
 set_output_delay {*}$core_arrival -min 0 $read_outputs
 
-# memory test, reset, copy number and scan inputs
-set control_inputs [get_ports {bist_select bist_start core_rst_n part_id* scan_in*}]
+# memory test, reset and copy number
+set control_inputs [get_ports {bist_select bist_start core_rst_n part_id*}]
 set control_outputs [get_ports {bist_done bist_fail*}]
 set_input_delay {*}$core_arrival -max $spine_input $control_inputs
 set_input_delay {*}$core_arrival -min 0 $control_inputs

@@ -1,4 +1,4 @@
-set jtag_arrival [at_mean_arrival jtag_tck]
+set jtag_arrival [port_clock jtag_tck]
 
 # jtag_trst_n clears the TAP at once, and its release is timed against jtag_tck
 set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]

@@ -1,4 +1,4 @@
-set core_arrival [at_mean_arrival core_clk]
+set core_arrival [port_clock core_clk]
 
 set read_inputs [get_ports -filter "direction == input" rd_*]
 set read_outputs [get_ports -filter "direction == output" rd_*]

@@ -1,4 +1,4 @@
-set register_arrival [at_mean_arrival reg_clk]
+set register_arrival [port_clock reg_clk]
 
 # the port's reset comes synchronous to reg_clk and is timed with the port
 set register_inputs [get_ports {reg_rst_n reg_valid reg_write reg_addr* reg_wdata*}]

@@ -28,7 +28,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 foreach phase {0 1 2 3} {
-    set arrival [at_mean_arrival scan_clk_phase$phase]
+    set arrival [port_clock scan_clk_phase$phase]
     set inputs [get_ports $phase_inputs($phase)]
     set outputs [get_ports $phase_outputs($phase)]
     set_input_delay {*}$arrival -max 4000 $inputs

@@ -1,4 +1,4 @@
-set core_arrival [at_mean_arrival core_clk]
+set core_arrival [port_clock core_clk]
 
 set write_inputs [get_ports -filter "direction == input" wr_*]
 set write_outputs [get_ports -filter "direction == output" wr_*]
