@@ -71,13 +71,16 @@ check-placed-las_part check-placed-las_top: check-placed-%: $(BUILD)/%/placed.de
 # run of its own, and the project's own checks follow. The partition's shift
 # load is a whole run, because the top counts a block's power only from a
 # run that passed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
+
 signoff-las_part: final-las_part views-las_part
-	signoff run signoff/las_part.toml
-	signoff run signoff/las_part.toml -D load=-shift
+	signoff run signoff/las_part.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/las_part.toml -D load=-shift $(SIGNOFF_FLAGS)
 
 signoff-las_top: signoff-las_part final-las_top
-	signoff run signoff/las_top.toml
-	signoff run signoff/las_top.toml -D load=-shift --only power,ir
+	signoff run signoff/las_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/las_top.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
 
 checks: signoff-las_top
 	$(SUBMAKE) scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing metrics

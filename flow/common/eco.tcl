@@ -49,6 +49,15 @@ if { $scripts == {} } {
       }
     }
   }
+  # nets that a script joined by taking a cell out, whose pins no longer match their wires
+  if { [info exists ::eco_nets] } {
+    foreach name $::eco_nets {
+      set net [$block findNet $name]
+      if { $net != "NULL" } {
+        dict set touched $name $net
+      }
+    }
+  }
   utl::info FLW 971 "[dict size $touched] nets to route again"
   dict for {name net} $touched {
     set wire [$net getWire]

@@ -54,11 +54,14 @@ export LAS_SCAN_CHAINS = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/las_top/scan.tcl
 
 # clock tree
-# LVT buffers, because the port budgets count from the mean clock arrival and
-# the derates spread a long tree's arrival over the port registers' hold: the
-# RVT tree took about a fifth longer.
-export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# SLVT buffers, because the port budgets count from the mean clock arrival, with
+# no credit for the path that the reference and the port register share, so the
+# 5% derates on the whole insertion fall on every port path's setup and hold, and
+# hold padding at FF costs about twice its delay in setup at SS. The RVT tree took
+# about a fifth longer than LVT; the top balances its registers against the
+# partitions' insertion, so both levels' trees set the top's latency.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/las_top/macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
