@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 CHAIN_LIMIT = 250
+MACROS = 34
 PARTITIONS = 4
 
 
@@ -77,6 +78,16 @@ def break_link(netlist, chains, chain, position, output):
     print(f"broken link: {entries[position][2]} SI now {skipped}, past {entries[position - 1][2]}")
 
 
+def macro_names(netlist):
+    pattern = re.compile(r"^\s*fakeram\w*\s+(\\\S+|\S+)\s*\(", re.M)
+    return pattern.findall(Path(netlist).read_text())
+
+
+def escaped(name):
+    # an escaped identifier ends at a space, so a hierarchical name can go on after it
+    return name + " " if name.startswith("\\") else name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True)
@@ -126,6 +137,14 @@ def main():
     if not ports or int(ports.group(1)) + 1 != len(table):
         sys.exit(f"{args.top_netlist}: scan_in is not {len(table)} bits wide, as the chain lists make it")
 
+    # every macro's chip enable, which must stay low while scan_mode is high
+    macros = []
+    for copy in range(PARTITIONS):
+        macros += [f"u_part{copy}.{escaped(name)}" for name in macro_names(netlists["las_part"])]
+    macros += [escaped(name) for name in macro_names(netlists["las_top"])]
+    if len(macros) != MACROS:
+        sys.exit(f"found {len(macros)} macros in the netlists, not {MACROS}")
+
     longest = max(flops for _, _, flops, _ in table)
     lines = [
         f"// written by {Path(__file__).name} from {args.top_chains} and {args.part_chains}",
@@ -135,6 +154,9 @@ def main():
         "localparam int CHAIN_FLOPS [CHAINS] = '{" + ", ".join(str(row[2]) for row in table) + "};",
         "localparam int CHAIN_LOCKUPS [CHAINS] = '{" + ", ".join(str(row[3]) for row in table) + "};",
         "localparam string CHAIN_NAME [CHAINS] = '{" + ", ".join(f'"{row[0]:<15}"' for row in table) + "};",
+        f"localparam int MACROS = {len(macros)};",
+        "localparam string MACRO_NAME [MACROS] = '{" + ", ".join(f'"{name.strip()}"' for name in macros) + "};",
+        "`define LAS_MACRO_ENABLES {" + ", ".join(f"dut.{name}.ce_in" for name in reversed(macros)) + "}",
     ]
     (out / "scan_chains.svh").write_text("\n".join(lines) + "\n")
 

@@ -14,6 +14,7 @@ module scan_shift_tb;
   localparam real PHASE_WINDOW = 0.5;
 
   logic [3:0] phase_clock = '0;
+  logic scan_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -56,7 +57,7 @@ module scan_shift_tb;
     .jtag_tdi(1'b0),
     .jtag_trst_n(1'b0),
     .jtag_tdo(),
-    .scan_mode(1'b1),
+    .scan_mode(scan_mode),
     .scan_en(1'b1),
     .scan_clk_phase0(phase_clock[0]),
     .scan_clk_phase1(phase_clock[1]),
@@ -111,14 +112,35 @@ module scan_shift_tb;
     end
   end
 
+  // no macro may be enabled while scan_mode is high
+  logic [MACROS-1:0] macro_enable;
+  int macro_enables [MACROS];
+  assign macro_enable = `LAS_MACRO_ENABLES;
+
+  always @(posedge phase_clock[0] or posedge phase_clock[1] or posedge phase_clock[2] or posedge phase_clock[3]) begin
+    #(SETTLE);
+    if (scan_mode) begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        if (macro_enable[macro] !== 1'b0)
+          macro_enables[macro]++;
+      end
+    end
+  end
+
   initial begin
     int failed;
+    int enabled;
+    int not_held;
+    logic [CHAINS-1:0] held;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     foreach (pattern[chain, cycle])
       pattern[chain][cycle] = $urandom_range(1);
+    // every chain ends the shift with a 1 at its end, which scan_mode low must hide
+    for (int chain = 0; chain < CHAINS; chain++)
+      pattern[chain][CYCLES - CHAIN_FLOPS[chain]] = !(CHAIN_FLOPS[chain] % 2);
     for (int chain = 0; chain < CHAINS; chain++)
       scan_in[chain] = pattern[chain][0];
 
@@ -153,13 +175,42 @@ module scan_shift_tb;
       $display("%s  %5d  %5d  %7d  %7d  %8d  %10d  %7d  %9d  %s", CHAIN_NAME[chain], CHAIN_PHASE[chain],
                length, CHAIN_LOCKUPS[chain], inverts, compared, mismatches, unknown, off_phase[chain],
                (mismatches == 0 && off_phase[chain] == 0) ? "pass" : "FAIL");
+      if (off_phase[chain] != 0)
+        $display("%s  scan_out moved off its phase %0d times", CHAIN_NAME[chain], off_phase[chain]);
+      if (mismatches != 0)
+        $display("%s  %0d bits mismatched", CHAIN_NAME[chain], mismatches);
     end
+
+    enabled = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_enables[macro] != 0) begin
+        $display("macro %s enabled %0d times in shift", MACRO_NAME[macro], macro_enables[macro]);
+        enabled++;
+      end
+    end
+    if (enabled != 0)
+      failed++;
+    $display("macros enabled in shift: %0d of %0d", enabled, MACROS);
+
+    // with scan_mode low every scan output is held at 0
+    scan_mode = 1'b0;
+    #(SETTLE);
+    held = scan_out;
+    not_held = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (held[chain] !== 1'b0) begin
+        $display("%s  scan_out is %b with scan_mode low", CHAIN_NAME[chain], held[chain]);
+        not_held++;
+      end
+    end
+    failed += not_held;
+    $display("scan outputs at 0 while scan_mode is low: %0d of %0d", CHAINS - not_held, CHAINS);
 
     if (failed == 0) begin
       $display("SCAN SHIFT PASS %0d chains, %0d shift cycles", CHAINS, CYCLES);
     end else begin
-      $display("SCAN SHIFT FAIL %0d of %0d chains", failed, CHAINS);
-      $error("%0d chains failed", failed);
+      $display("SCAN SHIFT FAIL %0d failures (chains, enabled macros, scan outputs)", failed);
+      $error("%0d failures", failed);
     end
     $finish;
   end

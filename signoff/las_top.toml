@@ -118,3 +118,25 @@ reason = "the scan inputs reach only scan-in pins, which scan_en held at 0 desel
 # the functional load by default; -D load=-shift gives the shift load
 [vars]
 load = ""
+
+# hazards of this design, each planted in a copy of the built netlists
+[[fault]]
+name = "scan_output_not_gated"
+build = "python3 tests/faults/edit_netlist.py build/las_top/final/las_top.v scan_out_gate_3 B 1"
+command = "make -f scripts/checks.mk scan-shift"
+says = "with scan_mode low"
+needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
+
+[[fault]]
+name = "partition_on_wrong_phase"
+build = "python3 tests/faults/edit_netlist.py build/las_top/final/las_top.v u_part2 scan_clk u_part1/scan_clk"
+command = "make -f scripts/checks.mk scan-shift"
+says = "moved off its phase"
+needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
+
+[[fault]]
+name = "clock_gate_test_enable_open"
+build = "python3 tests/faults/edit_netlist.py build/las_top/final/las_top.v 'u_scoreboard.g_slot[5].u_fields_gate.u_icg' SE 0"
+command = "make -f scripts/checks.mk scan-shift"
+says = "bits mismatched"
+needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
