@@ -1,5 +1,5 @@
 # the project's own checks beside sign-off, from the project root:
-#   make -f scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing metrics
+#   make -f scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing views-vs-flat metrics
 # CHECK_STAGE=placed runs them on the placed netlists in place of the final ones
 
 include tools/checks.mk
@@ -252,6 +252,62 @@ flat-timing-bad-case:
 	@grep -q '^func FF hold worst -' $(STAGE_DIR)/flat_timing_bad_case/summary.txt \
 	  || { echo "FAIL flat-timing-bad-case: hold did not fail with $(FLAT_CASE)"; exit 1; }
 	@echo "flat-timing-bad-case: hold failed, as it must"
+
+# the partition's timing views against the same pins timed flat, functional mode
+
+VIEWS_CORNERS := SS FF
+# The views may not add slack beyond the flat check's own resolution, and may take
+# some, since they lump the wires inside at the pins.
+VIEWS_OPTIMISTIC_PS := 10
+VIEWS_PESSIMISTIC_PS := 25
+# Paths bounded by a maximum delay without clock latency: the views end the scan
+# inputs' bound at their pins, and count the partition's clock insertion into the
+# memory-test fail outputs' arcs, which then read it as data delay. The scan outputs
+# are held at 0 by scan_mode inside, which the views, with the arcs of every mode,
+# cannot see.
+VIEWS_EXCLUDE := scan_in* scan_out* bist_fail*
+VIEWS_CASE_LIB := build/las_part/views/las_part_fast.lib
+view_lib = build/las_part/views/las_part_$(if $(filter SS,$(1)),slow,fast).lib
+
+# one session; arguments: directory, kind (views or flat), corner, view Liberty
+define views_session
+	VIEWS_KIND=$(2) VIEWS_OUT=$(1)/$(2)_$(3).tsv VIEWS_LIBS="$(call flat_libs,$(1),$(3)) $(if $(filter views,$(2)),$(4))" \
+	VIEWS_TOP_NETLIST=$(TOP_NETLIST) VIEWS_PART_NETLIST=$(PART_NETLIST) \
+	VIEWS_TOP_SPEF=$(call signoff_spef,las_top,$(3)) VIEWS_PART_SPEF=$(call signoff_spef,las_part,$(3)) \
+	VIEWS_SDC=constraints/las_top_func.sdc VIEWS_PART_DERATES=constraints/las_part/derates.sdc \
+	timeout $(FLAT_TIMEOUT) $(call timing_session,scripts/views_timing.tcl) > $(1)/$(2)_$(3).log 2>&1 \
+	  || { echo "FAIL $@: the $(2) session at $(3) ended early, see $(1)/$(2)_$(3).log"; exit 1; };
+endef
+
+# arguments: directory, view Liberty for each corner (a function of the corner)
+define views_vs_flat
+	$(call require,$(TOP_NETLIST) $(PART_NETLIST) $(foreach corner,$(VIEWS_CORNERS),$(call $(2),$(corner)) \
+	  $(call signoff_spef,las_top,$(corner)) $(call signoff_spef,las_part,$(corner))),netlists, views and sign-off parasitics)
+	rm -rf $(1)
+	mkdir -p $(1)/liberty
+	@for lib in $(foreach corner,$(VIEWS_CORNERS),$(filter %SEQ_%,$(call cell_libs,$(corner)))); do \
+	  sed 's/^\(\s*\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $(1)/liberty/$$(basename $$lib); \
+	done
+	@$(foreach corner,$(VIEWS_CORNERS),$(call views_session,$(1),views,$(corner),$(call $(2),$(corner))) \
+	  $(call views_session,$(1),flat,$(corner),)) true
+	python3 scripts/views_compare.py --optimistic-ps $(VIEWS_OPTIMISTIC_PS) --pessimistic-ps $(VIEWS_PESSIMISTIC_PS) \
+	  $(foreach pattern,$(VIEWS_EXCLUDE),--exclude '$(pattern)') \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(1)/views_$(corner).tsv $(1)/flat_$(corner).tsv) \
+	  > $(1)/summary.txt; status=$$?; cat $(1)/summary.txt; exit $$status
+endef
+
+views-vs-flat:
+	$(call views_vs_flat,$(STAGE_DIR)/views_vs_flat,view_lib)
+
+# the fast view read at the slow corner must miss the limit
+case_view_lib = $(VIEWS_CASE_LIB)
+views-vs-flat-bad-case:
+	! $(MAKE) -f scripts/checks.mk views-vs-flat-case --no-print-directory
+	@echo "views-vs-flat-bad-case: the fast view at the slow corner failed, as it must"
+
+.PHONY: views-vs-flat views-vs-flat-bad-case views-vs-flat-case
+views-vs-flat-case:
+	$(call views_vs_flat,$(STAGE_DIR)/views_vs_flat_bad_case,case_view_lib)
 
 # targets that sign-off does not measure
 
