@@ -94,7 +94,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 # level, net, load suffix, limit in percent
 define ir_map
 	python3 scripts/ir_map.py $(SIGNOFF_RUNS)/$(1)$(3)/ir/$(2).voltage.csv $(HANDOFF)/$(1)_ir$(or $(3),-func)_$(2).png \
-	  --limit-pct $(4) --supply 0.7 $(if $(filter VSS,$(2)),--ground)
+	  --limit-pct $(4) --supply 0.7 $(if $(filter VSS,$(2)),--ground) \
+	  --worst-csv $(HANDOFF)/$(1)_ir$(or $(3),-func)_$(2)_worst.csv
 endef
 
 handoff: views-las_top
@@ -114,7 +115,8 @@ handoff: views-las_top
 	$(call ir_map,las_top,VSS,,2.0)
 	$(call ir_map,las_top,VDD,-shift,2.0)
 	$(call ir_map,las_top,VSS,-shift,2.0)
-	@echo "handoff: views in $(HANDOFF); the IR maps rest on the typical-only SRAM model and are estimates"
+	@echo "handoff: views in $(HANDOFF); the drop maps and worst points rest on the typical-only SRAM model and are estimates,"
+	@echo "  and pessimistic: each bank counts the locked 3.0 mW on top of its model's own power (about 5.9 mW in all)"
 
 # the placed-level gate on a bad input: a bank moved past the die's edge
 .PHONY: check-placed-bad-case

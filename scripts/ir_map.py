@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True, help="drop that maps to red, in percent of the supply")
     parser.add_argument("--bin-um", type=float, default=1.0)
     parser.add_argument("--scale", type=int, default=4, help="pixels per bin")
+    parser.add_argument("--worst-csv", help="CSV of the worst points, one per 10 um square")
+    parser.add_argument("--worst-count", type=int, default=20)
     options = parser.parse_args()
 
     xs, ys, volts = read_pins(options.voltages)
@@ -76,6 +78,22 @@ def main():
     where = int(np.argmax(drop_pct))
     print(f"ir_map: {options.voltages}: worst {drop_pct[where]:.3f}% ({1000 * drop[where]:.2f} mV) "
           f"at ({xs[where]:.1f}, {ys[where]:.1f}) um; red at {options.limit_pct}%")
+
+    if options.worst_csv:
+        # the worst pin in each 10 um square, worst squares first
+        squares = {}
+        for index in np.argsort(-drop_pct):
+            key = (int(xs[index] // 10), int(ys[index] // 10))
+            if key not in squares:
+                squares[key] = index
+            if len(squares) == options.worst_count:
+                break
+        with open(options.worst_csv, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["x_um", "y_um", "drop_mv", "drop_pct"])
+            for index in squares.values():
+                writer.writerow([f"{xs[index]:.2f}", f"{ys[index]:.2f}", f"{1000 * drop[index]:.3f}",
+                                 f"{drop_pct[index]:.4f}"])
 
 
 if __name__ == "__main__":

@@ -40,10 +40,13 @@ def main():
         sys.exit(f"pin_order: no signal ports in {options.def_file}")
     # order along each edge: west and east from south to north, south and north from west to east
     rows.sort(key=lambda row: (row[2], row[5] if row[2] in ("west", "east") else row[4]))
+    order = {}
     with open(options.csv_file, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um"])
-        writer.writerows(rows)
+        writer.writerow(["port", "direction", "edge", "order", "layer", "x_um", "y_um"])
+        for row in rows:
+            order[row[2]] = order.get(row[2], 0) + 1
+            writer.writerow([*row[:3], order[row[2]], *row[3:]])
     counts = {}
     for row in rows:
         counts[row[2]] = counts.get(row[2], 0) + 1
