@@ -71,15 +71,17 @@ check-placed-las_part check-placed-las_top: check-placed-%: $(BUILD)/%/placed.de
 # run of its own, and the project's own checks follow. The partition's shift
 # load is a whole run, because the top counts a block's power only from a
 # run that passed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+# SIGNOFF_FLAGS go to every run (--record renews runs/signoff.csv), and
+# SIGNOFF_WHOLE_FLAGS to the whole runs alone (--release).
 SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE_FLAGS ?=
 
 signoff-las_part: final-las_part views-las_part
-	signoff run signoff/las_part.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/las_part.toml -D load=-shift $(SIGNOFF_FLAGS)
+	signoff run signoff/las_part.toml $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
+	signoff run signoff/las_part.toml -D load=-shift $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
 
 signoff-las_top: signoff-las_part final-las_top
-	signoff run signoff/las_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/las_top.toml $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
 	signoff run signoff/las_top.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
 
 checks: signoff-las_top
@@ -107,6 +109,7 @@ handoff: views-las_top
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp -r constraints/. $(HANDOFF)/constraints/
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)_scan_chains.txt &&) true
 	$(call ir_map,las_part,VDD,,0.4)
 	$(call ir_map,las_part,VSS,,0.4)
 	$(call ir_map,las_part,VDD,-shift,0.4)

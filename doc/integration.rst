@@ -1,15 +1,25 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``las_top`` in a shader
-core. The ports and their behaviour are in the interface manual; the
-structure and budgets in the specification.
+``las_top`` is a hard block, placed once in each of the chip's 48 shader
+cores. It contains four copies of the partition ``las_part`` around a
+spine that holds the shared logic, and it is handed off as a layout with
+its abstract, timing views and constraints. The ports and registers are
+described in the interface manual (``doc/interface.rst``), and the
+structure and budgets in the specification (``doc/plan.rst``). Figures on
+this page name the run that made them (the records are in ``runs/``).
+Figures that rest on the SRAM models are estimates, because the models
+have a typical view only.
+
+Both levels passed their sign-off runs on the final layouts in run 12.
+Flat timing across the two levels still misses two items, and the block is
+not signed off until they are closed (see "Known limitations").
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view into ``build/handoff/`` from a clean
-checkout.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+final layouts and the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -18,51 +28,634 @@ checkout.
    * - file
      - contents
    * - ``las_top.gds``, ``las_part.gds``
-     - layouts; the top's GDS holds the partition as a cell
+     - layouts (the top's GDS holds the partition as a cell)
    * - ``las_top.lef``
-     - the top's abstract for the core's floorplan: outline, pins, obstructions, M9 supply straps
+     - the top's abstract for the core's floorplan, with the outline, signal pins, obstructions and supply pins (the grid's shapes up to the M9 straps)
    * - ``las_top_slow.lib``, ``las_top_fast.lib``
-     - the top's timing model in the functional mode, one corner each, each written in a session of its own from constraints without driving cells; the test modes are timed with the netlist and the constraints below
+     - the top's timing model in the functional mode, one corner each, each written in a separate session from ``las_top_views.sdc`` without driving cells
    * - ``las_part.lef``
-     - the partition's abstract: outline, pins, obstructions, M6 supply pins in pieces of about 10 um
+     - the partition's abstract, with M6 supply pins in pieces of about 10 um
    * - ``las_part_slow.lib``, ``las_part_fast.lib``, ``las_part_typical.lib``
-     - the partition's timing model, one corner each, each written in a session of its own from constraints without driving cells
+     - the partition's timing model, one corner each, with the arcs of all modes. Checked against flat timing at each partition pin (own check ``views-vs-flat``): on the layouts of run 13 the views give at most 8.4 ps more slack and 19.2 ps less than flat, at SS and FF, over the 2,232 pins with clocked paths
    * - ``las_top.v``, ``las_part.v``
      - final netlists with scan
    * - ``las_top_{SS,TT,FF}.spef``, ``las_part_{SS,TT,FF}.spef``
-     - parasitics extracted by the sign-off runs
+     - parasitics extracted by the sign-off runs (in the run 12 hand-off the three files of a level are identical)
    * - ``constraints/``
-     - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``)
+     - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``), with those of the views and of the layout
    * - ``las_top_pin_order.csv``, ``las_part_pin_order.csv``
-     - each port with its edge, layer and position
+     - each port with its edge, order along the edge, layer and position
    * - ``LEVEL_ir-func_NET.png``, ``LEVEL_ir-shift_NET.png``
-     - static drop maps under the functional and the shift load, red at the level's limit (estimates: the SRAMs have a typical model only)
+     - static drop maps under the functional and the shift load, red at the level's limit (estimates, pessimistic in the bank load)
+   * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``
+     - the 20 worst points of each map, one for each 10 um square (estimates, as the maps)
 
-Clocks and resets
------------------
+The constraints source the sign-off command's SDC helper, which defines
+``at_mean_arrival`` and is not part of the hand-off. A chip session that
+reads them must supply that procedure, which gives the port delays'
+reference register (``port_clock`` in ``constraints/las_top/port_clock.sdc``).
+The scan chain lists, with the order and polarity of every flip-flop, are
+``las_top_scan_chains.txt`` and ``las_part_scan_chains.txt``.
 
-``core_clk``, ``reg_clk`` and ``jtag_tck`` are independent. The four shift
-phases must come from one 100 MHz source with rising edges 2.5 ns apart,
-phase 0 first; the top shifts on phase 0. Each reset may be asserted at any
-time; ``core_rst_n`` and ``reg_rst_n`` must be held for at least two cycles
-of their own clock, and ``jtag_trst_n`` needs no clock. After a scan test,
-leaving shift mode resets the core and register-port domains by itself;
-the banks' contents are then undefined.
+Outline and placement
+---------------------
 
-Test
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - outline
+     - 330.12 x 207.90 um, origin at the lower-left corner in R0
+   * - core area
+     - 1.08 um inside the outline on each side
+   * - signal routing
+     - M2 to M7 (M1 inside the standard cells)
+   * - supply grid
+     - M1 and M2 rails, M5 and M6 straps in the spine, M7, M8 and M9 over the whole die (M8 and M9 carry supply only)
+   * - top supply layer
+     - M9, whose straps are the supply pins
+   * - obstructions
+     - M1 to M9 over the whole outline
+   * - halo
+     - none in the abstract
+   * - orientations
+     - R0, MX, MY and R180
+
+The abstract obstructs all metal layers over the whole outline, so the
+chip's wires go around the block and not over it. The partitions reach the
+outline, and their rows come within 0.108 um of the west and east edges
+and within 0.27 um of the north and south edges. The chip must therefore
+keep its cells back from the outline by whatever its spacing rules
+require.
+
+The 90 degree rotations are not allowed, because the rows and the pins
+would then run against the preferred directions of the kit's layers (M4
+and M6 horizontal, M5 and M7 vertical). In MY the write port is on the
+east edge and the read port on the west edge, and in MX the south pins move
+to the north edge. The bump pattern is symmetric about both centre lines
+of the die, so it holds in all four orientations. The pin order CSV gives
+positions in R0. Whether the mirrored positions fall on the chip's
+routing tracks depends on the chip's track offsets, and no run of this
+project has checked it.
+
+Pins
 ----
 
-``scan_in[19:0]`` and ``scan_out[19:0]`` are the top's chains and
-``scan_in[20+12k+i]`` partition ``k``'s chain ``i``. The chain list with the
-order and polarity of every flip-flop is written by the flow
-(``build/las_top/scan_chains.txt`` and ``build/las_part/scan_chains.txt``).
-Memory test is run through the TAP: select and run in ``MBIST_CONTROL``,
-poll ``MBIST_STATUS`` until done, read the fail bits, then clear select.
+All pins lie on the outline. The table summarizes them by interface, and
+``las_top_pin_order.csv`` in the hand-off (written by
+``scripts/pin_order.py`` from the final DEF) lists each port with its
+edge, layer and position.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 8 12 26
 
-The top's supply pins are the M9 straps under a 50 um bump array that
-alternates VDD and VSS columns. The static drop limit is 3% at 1.25 times
-the heaviest load, shared as 0.4% inside the partition and 2.0% at the top,
-since the levels' drops add.
+   * - interface
+     - ports
+     - pins
+     - edge
+     - layers
+     - position (R0)
+   * - write port
+     - ``wr_*``
+     - 1,058
+     - west
+     - M4, M6
+     - y = 66.9 to 141.0 um. From the south: lanes 15 to 8, the handshake and beat fields, lanes 7 to 0, each lane's mask bit ahead of its data
+   * - read port
+     - ``rd_*``, ``rd_resp_*``, ``rd_launch_*``
+     - 1,062
+     - east
+     - M4, M6
+     - y = 66.9 to 141.0 um. From the south: ``rd_resp_data[1023:512]`` (vertex B), the request, response-valid and launch fields (y = 102.7 to 105.2 um), ``rd_resp_data[511:0]`` (vertex A)
+   * - register port
+     - ``reg_*`` except ``reg_clk`` and ``reg_rst_n``
+     - 76
+     - south
+     - M5, M7
+     - x = 160.6 to 163.5 um
+   * - clocks and resets
+     - ``reg_rst_n``, ``reg_clk``, ``core_rst_n``, ``core_clk``, ``scan_clk_phase0`` to ``3``
+     - 8
+     - south
+     - M5, M7
+     - x = 163.6 to 163.9 um
+   * - TAP
+     - ``jtag_*``
+     - 5
+     - south
+     - M5, M7
+     - x = 163.9 to 164.1 um
+   * - scan
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 138
+     - south
+     - ``scan_in`` on M7, ``scan_out`` on M5
+     - x = 164.1 to 169.5 um, each ``scan_in[i]`` beside its ``scan_out[i]``
+
+The layers alternate from pin to pin within each group. The south pins
+stand in the channel between partitions 2 and 3 (x = 160.06 to 170.06 um).
+
+Supply and bumps
+----------------
+
+The supply pins are the M9 straps. Under each bump column stand four
+straps of the column's rail, 1.6 um wide, with their centres 2 um and
+6 um to either side of the column's centre line. The drop analysis feeds
+them from an array of 16 um pads at a 50 um pitch, centred on the die, in
+columns that alternate VDD and VSS from the west
+(``signoff/las_top.bumps.toml``, written by ``scripts/power_sources.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 36 14
+
+   * - rail
+     - column centres, x (R0)
+     - row centres, y (R0)
+     - pads
+   * - VDD
+     - 15.06, 115.06, 215.06, 315.06 um
+     - 28.95, 78.95, 128.95, 178.95 um
+     - 16
+   * - VSS
+     - 65.06, 165.06, 265.06 um
+     - 28.95, 78.95, 128.95, 178.95 um
+     - 12
+
+Each pad is fed at 16 points, four on each strap beneath it, at 2 um and
+6 um to either side of the pad's centre. The chip's bumps must stand over
+these positions with the same rail, or the chip's grid must feed the
+straps there at least as well. The drop figures below hold for this feed
+only.
+
+The specification's limit is 3% at 1.25 times the heaviest load, which is
+2.4% at the workload, shared as 0.4% in the partition and 2.0% at the top
+(specification, section "Power grid and IR drop"). The analysis takes the
+bumps as ideal sources. The drop in the bumps, the package and the chip's
+grid is not in these figures and has no share of the 2.4%.
+
+.. list-table:: Static drop, run 12 (estimates)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - load
+     - las_part, limit 0.4%
+     - las_top, limit 2.0%
+   * - functional (both streams saturated, random data)
+     - 0.295% at 56.7 mW
+     - 1.91% VDD, 1.21% VSS at 265.7 mW
+   * - shift (four phases, random fill)
+     - 0.123% at 28.6 mW
+     - 0.820% at 121.6 mW
+
+The power is per partition and per copy of the top. Both loads count the
+banks twice (see "Timing and power models"), so these figures are
+pessimistic.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 34 12 14
+
+   * - clock
+     - period
+     - reaches
+     - modes
+     - uncertainty, setup and hold
+   * - ``core_clk``
+     - 943 ps
+     - functional registers and macros
+     - func, bist
+     - 28 ps, 8 ps
+   * - ``reg_clk``
+     - 5 ns, asynchronous
+     - register-port side of the crossing
+     - func, bist
+     - 28 ps, 8 ps
+   * - ``jtag_tck``
+     - 10 ns, asynchronous
+     - TAP and its registers
+     - all
+     - 300 ps, 8 ps
+   * - ``scan_clk_phase0`` to ``3``
+     - 10 ns, rising at 0, 2.5, 5.0 and 7.5 ns, high for 5 ns
+     - phase 0 the top's core and register domains and partition 0, phase ``k`` partition ``k``
+     - shift, capture
+     - 300 ps, 8 ps
+
+``core_clk`` enters on the south edge and rises to the centre of the
+spine, where a balanced trunk feeds the four partitions and the port
+registers at both ends. The Liberty views carry the insertion delay, and
+run 12's sign-off report gives 517 ps of clock latency for the top.
+
+The four phases must come from one 100 MHz source with rising edges
+2.5 ns apart, phase 0 first. In shift and capture a clock multiplexer in
+front of each tree root selects the phase (two in the top, one in each
+partition). The constraints take the phases as ideal at the pins, so any
+skew between them at the pins must fit in the 300 ps uncertainty and the
+capture margin of the paths between the top and the partitions. The top's
+worst shift and capture setup slack was +366 ps at SS in run 12.
+
+The clock multiplexers are plain AND-OR gates and are not glitch-free.
+``scan_mode`` should therefore change only while ``core_clk``, ``reg_clk``
+and the phases are low or stopped.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - reset
+     - clock
+     - action
+     - timing at the pin
+   * - ``core_rst_n``
+     - ``core_clk``
+     - two-flop synchronizer, then synchronous. The internal reset lasts at least four cycles after the request ends, and the partitions receive a registered copy
+     - bounded to 943 ps, no hold check
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - two-flop synchronizer, then synchronous
+     - timed as a register-port input, 2.0 ns against ``reg_clk``
+   * - ``jtag_trst_n``
+     - none
+     - resets the TAP and ``MBIST_CONTROL`` asynchronously, also with ``jtag_tck`` stopped
+     - release timed against ``jtag_tck``, 4 ns
+
+The chip must:
+
+#. Assert ``jtag_trst_n`` at power-up. This clears ``MBIST_CONTROL``
+   whether or not ``jtag_tck`` runs, so memory test cannot hold the ports
+   or overwrite the macros. A copy whose TAP is not used can keep
+   ``jtag_trst_n`` low.
+#. Hold ``core_rst_n`` and ``reg_rst_n`` low for at least two cycles of
+   their clock, with the clock running, because the synchronizers sample
+   the reset as data. The two may be asserted at any time and in any
+   order. The effect of each alone is given in the interface manual,
+   section "Clocks, modes and resets".
+#. Wait for ``wr_ready``, ``rd_ready`` and ``reg_ready`` after the release
+   rather than count cycles. From the RTL, the write and read ports come
+   up about 14 core cycles after ``core_rst_n`` rises. ``reg_ready`` also
+   stays low while the core domain is in reset.
+
+The test modes reset the logic on the way out. When ``scan_mode`` falls,
+the core and register-port domains are both reset, and clearing the
+memory-test select resets the core domain. Both need ``core_clk`` and
+``reg_clk`` running. The banks' contents are undefined after a scan
+session.
+
+Port timing
+-----------
+
+A budget is the part of the period that the chip may use outside the
+block. For an input it runs from the clock edge to the pin, and for an
+output from the pin to the capturing edge. The block takes the remainder
+of the period. Each budget counts from the mean arrival of the port's
+clock at the top's registers, which hold each port next to its pins, and
+not from the clock pin. No register of a partition sees a top port. The
+Liberty views include the delay from the clock pin to that mean arrival,
+so the chip's timing with the views sees it. The minimum delay is 0 at
+all ports. Inputs are modelled as driven by BUFx2_ASAP7_75t_R and outputs
+as loaded with 10 fF, so the chip should drive each input from a cell at
+least that strong and keep each output's load within 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 16 12 12 14
+
+   * - interface
+     - ports
+     - clock
+     - chip's share
+     - block's share
+     - modes
+   * - write port
+     - ``wr_*``
+     - ``core_clk``
+     - 425 ps
+     - 518 ps
+     - func, bist
+   * - read port
+     - ``rd_*``
+     - ``core_clk``
+     - 613 ps
+     - 330 ps
+     - func, bist
+   * - register port
+     - ``reg_*``, with ``reg_rst_n``
+     - ``reg_clk``
+     - 2.0 ns
+     - 3.0 ns
+     - func, bist
+   * - JTAG
+     - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``, ``jtag_tdo``
+     - ``jtag_tck``
+     - 4 ns
+     - 6 ns
+     - all
+   * - scan chains
+     - ``scan_in[i]``, ``scan_out[i]``
+     - the chain's phase
+     - 4 ns
+     - 6 ns
+     - shift, capture
+   * - other ports in shift and capture
+     - all but the clocks, ``jtag_*``, ``scan_mode`` and ``scan_en``
+     - phase 0
+     - 4 ns
+     - 6 ns
+     - shift, capture
+
+Some ports are not timed against a clock:
+
+* ``core_rst_n`` is bounded to 943 ps from the pin to its synchronizer,
+  without a hold check.
+* ``scan_mode`` and ``scan_en`` are held by case analysis in the sign-off
+  modes and are not timed.
+* Outside shift and capture, the scan ports carry nothing that is
+  captured. They are bounded to 4 ns from each ``scan_in`` to its chain's
+  first flop and from each chain's last flop to its ``scan_out``, without
+  clock latency and without a hold check (specification, section "Timing
+  budgets"). The chip should hold them steady in functional operation.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 24 38
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - memory-test select
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``reg_clk``, ``jtag_tck``
+   * - bist
+     - 0
+     - 0
+     - 1
+     - ``core_clk``, ``reg_clk``, ``jtag_tck``
+   * - shift
+     - 1
+     - 1
+     - either
+     - phases, ``jtag_tck``
+   * - capture
+     - 1
+     - 0
+     - either
+     - phases, ``jtag_tck``
+
+Scan
+~~~~
+
+The block has full scan with SDFHx1 flip-flops, in 20 chains at the top
+and 12 in each partition. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The partitions' chains are wired straight to top ports.
+Each ``scan_out`` is the last flop's output ANDed with ``scan_mode``, so it
+is 0 outside the test modes. The SRAM chip enables are held off while
+``scan_mode`` is 1, so scan neither reads nor writes the macros and does
+not test them. Memory test covers them. The test enable of each clock gate
+is ``scan_en``. The TAP is not on the chains and keeps its state through a
+scan session.
+
+A tester uses the block as follows:
+
+#. With the phases stopped, set ``scan_mode`` and ``scan_en`` to 1.
+#. Shift on the four phases. Each chain's ``scan_in`` is driven and its
+   ``scan_out`` sampled against the chain's phase. Loading the longest
+   chain takes 228 shift cycles.
+#. For a capture, stop the phases, set ``scan_en`` to 0 with ``scan_mode``
+   held at 1, pulse each phase once in the same order and spacing as in
+   shift, stop the phases again and set ``scan_en`` back to 1. Because
+   ``scan_en`` is not timed in the test modes, the layout constraints
+   assume that it is steady for several shift periods around each
+   capture.
+#. To leave, stop the phases, set ``scan_en`` and ``scan_mode`` to 0 and
+   run ``core_clk`` and ``reg_clk``. Both domains then reset themselves.
+
+SDFHx1 has an inverting output only, and each flop's scan input is driven
+from the previous flop's QN. A bit from ``scan_in`` therefore reaches the
+flop at position ``n`` inverted ``n - 1`` times, and a chain with an odd
+number of flops inverts from ``scan_in`` to ``scan_out``. Lockup latches do
+not invert. The chain lists give the position, instance and clock tree of
+each flop.
+
+.. list-table:: Scan chains (lengths from run 12's scan shift check)
+   :header-rows: 1
+   :widths: 16 12 8 30 10 24
+
+   * - chains
+     - level
+     - phase
+     - length
+     - inverts
+     - ports
+   * - 0 to 16
+     - las_top
+     - 0
+     - 228 flops
+     - no
+     - ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - 17, 18
+     - las_top
+     - 0
+     - 227 flops
+     - yes
+     - ``scan_in[18:17]``, ``scan_out[18:17]``
+   * - 19
+     - las_top
+     - 0
+     - 227 flops: 140 of the core domain, a DLLx1 lockup latch, then 87 of the register-port domain
+     - yes
+     - ``scan_in[19]``, ``scan_out[19]``
+   * - 20 to 23
+     - partition 0
+     - 0
+     - 195 flops
+     - yes
+     - ``scan_in[23:20]``, ``scan_out[23:20]``
+   * - 24 to 31
+     - partition 0
+     - 0
+     - 194 flops
+     - no
+     - ``scan_in[31:24]``, ``scan_out[31:24]``
+   * - 32 to 35
+     - partition 1
+     - 1
+     - 195 flops
+     - yes
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+   * - 36 to 43
+     - partition 1
+     - 1
+     - 194 flops
+     - no
+     - ``scan_in[43:36]``, ``scan_out[43:36]``
+   * - 44 to 47
+     - partition 2
+     - 2
+     - 195 flops
+     - yes
+     - ``scan_in[47:44]``, ``scan_out[47:44]``
+   * - 48 to 55
+     - partition 2
+     - 2
+     - 194 flops
+     - no
+     - ``scan_in[55:48]``, ``scan_out[55:48]``
+   * - 56 to 59
+     - partition 3
+     - 3
+     - 195 flops
+     - yes
+     - ``scan_in[59:56]``, ``scan_out[59:56]``
+   * - 60 to 67
+     - partition 3
+     - 3
+     - 194 flops
+     - no
+     - ``scan_in[67:60]``, ``scan_out[67:60]``
+
+Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 12 the
+project's scan shift check passed 484 shift cycles of random data through
+all 68 chains of the final netlist on four phases.
+
+TAP and memory test
+~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture
+value ``0101``). It has no boundary-scan register and only the
+instructions below. ``jtag_tdo`` changes on the falling edge of
+``jtag_tck``. Outside Shift-IR and Shift-DR it is driven to 0, not left at
+high impedance, so the copies' TAPs can be chained from TDO to TDI but not
+wired to a common TDO. All copies return the same IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - code
+     - instruction
+     - length
+     - data register
+   * - 0001
+     - ``IDCODE``
+     - 32
+     - ``0x14C41001``, selected after reset
+   * - 1000
+     - ``MBIST_CONTROL``
+     - 3
+     - [0] select, [1] run, [2] all at once, captured and updated
+   * - 1001
+     - ``MBIST_STATUS``
+     - 36
+     - result bits below, captured
+   * - 1111 and others
+     - ``BYPASS``
+     - 1
+     - captures 0
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - meaning
+   * - ``8 p + b``
+     - fail, bank ``b`` of partition ``p`` (bits 0 to 31)
+   * - 32
+     - fail, page-table macro
+   * - 33
+     - fail, descriptor macro
+   * - 34
+     - done
+   * - 35
+     - running
+
+Memory test is run through the TAP:
+
+#. With ``core_clk`` and ``reg_clk`` running, write 001 to
+   ``MBIST_CONTROL``. The write and read ports drop their ready, writes to
+   ``COMMAND`` are held off and the macros belong to the test engines.
+#. Write 011 to start the default schedule. To test all 34 macros at once,
+   write 101 and then 111, so that the all-at-once bit has settled when
+   run rises. A run starts on the rising edge of run, so write 001 again
+   before the next one.
+#. Select ``MBIST_STATUS`` and shift it out until done (bit 34) is 1.
+#. Read the fail bits. A 1 marks a failing macro. The bits read 0 until
+   done is set and do not change after it.
+#. Write 000. Clearing select applies the core reset, after which the
+   store is empty and ready.
+
+The default schedule runs partitions 0 and 1 first, then partitions 2 and
+3 with the two top macros, so at most 18 macros run together. March C-
+takes 10 operations on each word, which is 2,560 cycles for the 256-word
+banks and the page-table macro and 640 for the 64-word descriptor macro.
+Each run begins with a 64-cycle guard. Counted from the RTL, done follows
+run, as the core domain sees it, after about 2,630 core cycles all at once
+and about 5,200 with the default schedule. At 943 ps that is 2.5 us and
+4.9 us, or about 250 and 490 periods of a 10 ns ``jtag_tck``. The TAP's
+write, the synchronizers in each direction and the polling come on top.
+Run 12's bench saw done within 3,150 core cycles all at once (7 polls of
+``MBIST_STATUS``) and within 5,758 with the default schedule (13 polls).
+
+Timing and power models
+-----------------------
+
+* The top's Liberty views cover the functional mode only, which also
+  times memory test. Shift and capture must be timed with the netlists,
+  the SPEF and the constraints (``las_top_shift.sdc``,
+  ``las_top_capture.sdc``). The partition's views carry the arcs of all
+  modes.
+* The banks and the two top macros have a typical Liberty view only. It
+  is used at SS and FF with a 10% derate, twice that of the cells. Timing
+  through the macros and all power and drop figures are estimates.
+* The drop analysis counts the banks twice. Sign-off adds the locked
+  3.0 mW of each bank to the internal power of the bank's Liberty view, so
+  a bank counts about 5.9 mW where the specification takes 3.0 mW. In
+  run 12 the partition's functional load was 56.7 mW, of which 47.1 mW was
+  in the banks. The shift load was 28.6 mW, although the banks' chip enables
+  are off in shift, because the 3.0 mW per bank is still added. The drop
+  figures are therefore pessimistic.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - limitation
+   * - flat timing, functional mode at SS
+     - The top's bound on the unused scan inputs was one period (943 ps) in run 12 and its hand-off. The top's timing ends it at the partitions' pins, and flat timing at the chains' first flops inside them, where it missed by up to 88 ps at seven endpoints (run 12). The constraints now carry the specification's 4 ns bound, which changes the top's synthesis. No recorded run has signed off a layout with it.
+   * - flat timing, shift mode at FF
+     - Hold at ``u_read_port.request_conflict`` from ``rd_vertex_a[4]`` missed by 3.1 ps (run 12). Flat timing took the port reference over the registers of both levels, 49 ps before this register, and the top's sign-off passes the same check. Padding the path costs its functional setup slack of +13.5 ps at SS. The constraints now take the reference over the top's registers in flat timing too (``port_clock``), and no recorded run has repeated flat timing with it.
+   * - SRAM models
+     - Typical view only, so figures that involve the macros are estimates.
+   * - drop figures
+     - Pessimistic, because the banks count about 5.9 mW each instead of 3.0 mW (run 12).
+   * - memory test load
+     - No drop analysis covers memory test. The default schedule runs up to 18 macros together, and all at once runs all 34.
+   * - timing views
+     - The top's Liberty views cover the functional mode only.
+   * - parasitics
+     - The SS, TT and FF SPEF files of the run 12 hand-off are identical, one extraction under three names.
+   * - antennas
+     - Not checked, because the kit has no antenna rules (sign-off reports them as not applicable in run 12).
+   * - placement other than R0
+     - Whether the pins fall on the chip's tracks in MX, MY or R180 has not been checked.
