@@ -4,9 +4,10 @@ Design review
 Each row is a fault in the plan, shown by a concrete case, with the fix that
 the plan or the specification took and the test or run that covers it. Rows
 DR1 to DR10 come from the review of the plan before design work, SR1 to SR5
-from a second review of the plan, and M1 to M4 from the protocol models
+from a second review of the plan, M1 to M4 from the protocol models
 (``make model``), whose runs and counterexamples are recorded in the run
-record *Protocol models*. Bench runs are named by their ``+test`` argument.
+record *Protocol models*, and CR1 to CR5 from reading the landed design at
+closure (run records 12 and 13). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,59 @@ record *Protocol models*. Bench runs are named by their ``+test`` argument.
        pending consumer needs and that is not open.
      - Message model run with two handles (deadlock check), fault run
        ``fault_no_page_reserve``
+   * - CR1
+     - serious
+     - The top bounded the unused scan inputs to one period in the
+       functional mode, and its own timing ended the bound at the
+       partitions' pins. Flat timing carried it to the chains' first flops
+       and missed by up to 88 ps at seven endpoints (run 12).
+     - One bound outside shift mode, the scan budget of 4 ns without clock
+       latency or hold check, in the partition's and the top's constraints,
+       the top's views and flat timing (specification, *Timing budgets*).
+     - Own check ``flat-timing`` in the functional and memory-test modes;
+       sign-off ``sdc`` and ``slack`` at both levels (run 13)
+   * - CR2
+     - minor
+     - Flat timing took the port budgets from the mean clock arrival over
+       both levels' registers, 49 ps before the top's registers in shift
+       mode at FF, and reported hold -3.1 ps at ``rd_vertex_a[4]`` that the
+       top's own timing did not have (run 12).
+     - Budgets at the top's ports count from the mean over the top's
+       registers, as the interface manual now states; flat timing takes the
+       same mean with the partitions loaded (``port_clock``).
+     - Own check ``flat-timing``, shift and capture at FF, with the port
+       references listed in its report (run 13)
+   * - CR3
+     - serious
+     - The top's setup margin rested on one layout: +11.4 ps in its own
+       sign-off, +6.1 ps flat. The read port's input paths, the worst class,
+       held 137 ps of hold cells at SS, padded for shift and capture at FF,
+       where the tree builder had put nine and fourteen buffers ahead of the
+       clock muxes' phase inputs, so the top's registers came 114 ps after
+       partition 0's (517 against 403 ps at SS).
+     - The muxes' phase inputs are driven after the tree from the branch of
+       partition 0's clock pin, the muxes stand at the spine's centre, both
+       levels' trees use SLVT buffers, and the ECO takes out delay cells
+       that extraction shows are not needed and repairs setup to 25 ps
+       (specification, *Clocks*). Top setup +26.0 ps, hold +13.7 ps.
+     - Own check ``flat-timing`` (paths and clock arrivals by class in its
+       report), sign-off ``slack`` at the top, run records 13 and 14
+   * - CR4
+     - minor
+     - The specification planned 24,000 cells per partition and 17,000 at
+       the top. The partition synthesizes to about 15,300 cells, and the
+       top grows from about 17,000 synthesized to about 40,000 placed,
+       which no document explained.
+     - Planned size corrected to the measured one, with a table of cells
+       by unit and level and the top's growth by class (specification,
+       *Size*). No unit was padded or cut.
+     - ``scripts/cell_counts.py`` on the netlists of run 13
+   * - CR5
+     - minor
+     - Sign-off adds the locked 3.0 mW a bank to the bank model's own
+       internal power, so a bank draws about 5.9 mW in the drop analysis
+       where the specification takes 3.0 mW at one access a cycle.
+     - The limit stays as locked. The specification's power section, the
+       integration notes and each drop figure state that the bank load is
+       pessimistic and by how much.
+     - Sign-off ``power`` and ``ir`` at both levels, both loads

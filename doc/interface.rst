@@ -373,9 +373,13 @@ and one accepted in between returns either.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
-``0101``). ``jtag_tdo`` changes on the falling edge of ``jtag_tck`` and is 0
-outside Shift-IR and Shift-DR.
+The TAP has the controller, the instruction register and the ``BYPASS``
+and ``IDCODE`` registers of IEEE 1149.1, with a 4-bit instruction register
+(capture value ``0101``). It is the TAP of an embedded block, so it has no
+boundary-scan register and no ``SAMPLE/PRELOAD`` or ``EXTEST``; those belong
+to the chip's own TAP. ``jtag_tdo`` changes on the falling edge of
+``jtag_tck`` and is driven to 0 outside Shift-IR and Shift-DR, since a
+block's port has no high-impedance state.
 
 .. list-table::
    :header-rows: 1

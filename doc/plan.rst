@@ -56,6 +56,130 @@ Every macro, clock gate, clock multiplexer and synchronizer is instantiated
 through a wrapper (``las_*_ram``, ``las_clock_gate``, ``las_clock_mux``,
 ``las_sync``, ``las_reset_sync``).
 
+Size
+----
+
+The plan's first estimate was 24,000 cells per partition and 17,000 at the
+top. The partition synthesizes to 15,266 cells at the largest accepted
+staging depth of 7, and the top grows from about 17,000 synthesized cells to
+about 41,000 placed, so the planned size is now the measured one: about
+15,300 cells synthesized and 17,500 placed per partition, about 17,000
+synthesized and 41,000 placed at the top, and about 110,700 placed in all
+with the 34 macros. No unit is padded or cut to meet a count.
+
+The counts below are from the synthesized and final netlists of run 13
+(``scripts/cell_counts.py``). A synthesized gate is counted with the unit
+of the first register or macro that it drives, so the multiplexers in
+front of the banks' ports count with the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - level
+     - unit
+     - planned
+     - synthesized
+     - in the final netlist
+   * - las_part
+     - write path
+     -
+     - 6,404
+     - 6,320
+   * - las_part
+     - banks
+     -
+     - 6,156
+     - 6,127
+   * - las_part
+     - read path
+     -
+     - 2,045
+     - 2,028
+   * - las_part
+     - memory test, clock and reset control
+     -
+     - 661
+     - 624
+   * - las_part
+     - all, with the cells that the layout adds
+     - 24,000
+     - 15,266
+     - 17,474
+   * - las_top
+     - write port
+     -
+     - 1,495
+     - 1,491
+   * - las_top
+     - read port
+     -
+     - 6,547
+     - 6,543
+   * - las_top
+     - handle allocator
+     -
+     - 1,515
+     - 1,514
+   * - las_top
+     - launch scoreboard
+     -
+     - 5,966
+     - 5,966
+   * - las_top
+     - register port
+     -
+     - 1,087
+     - 1,086
+   * - las_top
+     - test
+     -
+     - 428
+     - 407
+   * - las_top
+     - all, with the cells that the layout adds
+     - 17,000
+     - 17,038
+     - 40,732
+
+The layout adds 2,375 cells to a partition and removes 167 synthesized
+ones (14% net), and adds 23,725 to the top and removes 31 (139% net). Most
+of the top's growth is buffering on the spine. About 1,100 write bits run
+from the west-end registers to the four partitions and as many read bits
+from the partitions to the east-end registers, each up to 330 um long, and
+each needs repeaters. The write port's inputs also need hold padding,
+because the port budgets count from the mean clock arrival with no credit
+for the shared part of the tree (see *Clocks*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - cells added by the layout (run 13)
+     - las_part
+     - las_top
+   * - timing repair buffers (slew, capacitance, long wires, setup)
+     - 1,209
+     - 18,671
+   * - hold buffers and delay cells
+     - 321
+     - 2,622
+   * - port buffers
+     - 579
+     - 1,846
+   * - scan enable tree, chain-end gates, lockup latches
+     - 170
+     - 349
+   * - clock tree
+     - 96
+     - 221
+   * - other (tie cells for the partitions' copy numbers, a copy of a clock inverter)
+     - 0
+     - 16
+   * - synthesized cells removed by repair
+     - 167
+     - 31
+
 Write pipeline
 --------------
 
@@ -100,8 +224,9 @@ land in order. An entry that holds a last beat is kept until every older
 entry is gone, and its release raises the page's completion report, so a
 report covers every earlier beat of the wave.
 
-Staging depth. The plan allows 4 to 7 entries. The depth is chosen from the
-first synthesis to bring the partition nearest 24,000 cells; the choice and
+Staging depth. The plan allows 4 to 7 entries. The depth was chosen from
+the first synthesis to bring the partition nearest the first estimate of
+24,000 cells, which no accepted depth reaches, so it is 7; the choice and
 the counts are recorded in ``runs/``.
 
 Read pipeline
@@ -217,6 +342,36 @@ west and east ends. The port registers at each end hang on one subtree each,
 so that they stay within 5% of the period (or 30 ps) of their mean arrival.
 The two top macros are clocked from the register tree.
 
+The top's registers are balanced against the partitions' registers, not
+against their clock pins, because the buses between the levels are
+registered at both ends. The partition's own tree takes about 175 ps at SS
+behind its pin, so the top's registers sit about 300 ps behind the core
+clock port. Port budgets count from the mean of that latency with no
+credit for the path that the reference register and a port register
+share, so the 5% derates fall on the whole insertion of every port path,
+and hold padding at FF costs about twice its delay in setup at SS. Both
+levels' trees are therefore built from SLVT buffers, which took the
+partition's insertion from about 205 to 175 ps and the mean arrival at the
+top's registers from 342 to 297 ps (runs 12 and 13, at SS).
+
+In shift and capture the top's registers take phase 0 through the two
+clock muxes of the top, and partition 0 takes it at its own pin. The tree
+builder counts the partition's insertion at that pin but not the tree
+behind a mux, so it put nine and fourteen buffers ahead of the muxes'
+phase inputs, and the top's registers came 114 ps after partition 0's.
+After the tree, each mux's phase input is driven instead by a buffer of
+its own from the branch that feeds partition 0's pin, and the muxes are
+placed at the spine's centre, where the core clock arrives. In shift the
+top's registers then arrive at 310 ps and partition 0's at 308 ps (run 13,
+at SS).
+
+Hold repair at global route pads the port registers' inputs against an
+estimate of the wires that gives about 13 ps less hold slack than
+extraction, in steps of whole delay cells. On the extracted layout the ECO
+stage therefore takes out the delay cells on paths with less than 40 ps of
+setup slack wherever hold keeps its margin of 10 ps in every mode and
+corner, and repairs setup down to a margin of 25 ps.
+
 Resets
 ------
 
@@ -308,6 +463,18 @@ The limit is 3% at 1.25 times the heaviest load, and the drop is computed at
 the workload's own power, so the limit at the workload is 3% / 1.25 = 2.4%.
 Because the drops of the levels add, it is shared as 0.4% in the partition
 and 2.0% at the top. Banks count 3.0 mW each and the top macros 1.5 mW each.
+
+Sign-off adds these figures to the macros' own internal power from their
+Liberty models, which for a bank is about 2.9 mW at the workload's
+activity, so a bank draws about 5.9 mW in the drop analysis, about twice
+the 3.0 mW that this specification takes for one access a cycle. The
+partition's functional load is therefore 56.7 mW where about 33.6 mW would
+follow from this specification, and the top's 265.7 mW where about
+173 mW would (run 12). In shift the banks are disabled but still count
+3.0 mW each (28.6 mW for a partition). Static drop is linear in the load
+currents, so every drop figure and map of either level is pessimistic, by
+up to about 40% where the banks dominate. The limit stays as locked.
+
 The heaviest functional load is both streams saturated with random data;
 the shift load is all four phases running with random fill.
 
@@ -352,6 +519,31 @@ next to its pins. Port drivers are BUFx2_ASAP7_75t_R and loads 10 fF.
 
 The partition's port budgets are derived from the top's paths in the
 constraints (``constraints/las_part_func.sdc``).
+
+Clock reference. A budget counts from the mean clock arrival at the
+registers of the level whose ports it covers: the cycle of the interface
+manual is that of the registers that hold the ports. At the top every port
+is registered next to its pins by the top's own registers, and no register
+of a partition sees a top port, so the top's budgets count from the mean
+over the top's registers alone. The top's own timing takes that mean, since
+the partitions are timing views without registers there; flat timing loads
+the partitions' registers too and takes the same mean over the top's
+registers only (``port_clock`` in the top's constraints). Taken over both
+levels' registers, the mean lay 49 ps before the top's in shift mode at FF,
+and flat timing reported a hold miss at ``rd_vertex_a[4]`` that the top
+does not have.
+
+Scan ports outside shift mode. In the functional and memory-test modes the
+scan ports carry nothing that is captured: ``scan_en`` is 0, so no flop
+selects its scan input, and ``scan_mode`` gates every chain's end to 0.
+They keep the scan budget of 4 ns as a bound from each scan input to its
+chain's first flop and from each chain's last flop to its scan output,
+without clock latency and without a hold check. The partition's
+constraints, the top's, the top's timing views and flat timing use the same
+bound, so that a bound that the top's own timing ends at a partition's pin
+also holds through the partition to the flop. (A one-period bound, which the
+top's constraints carried before, was met at the partitions' pins and
+missed by up to 88 ps at seven chains' first flops.)
 
 Verification
 ------------

@@ -163,3 +163,13 @@ and the spine macros rest on their typical-only models.
      - as in 10 and 11
      - 0
      - 2,473 and 4,986
+   * - 13: scan ports' bound and port reference, SLVT trees, phase inputs beside partition 0's pin, ECO trims delay cells
+     - ``218ce1b``
+     - both
+     - sign-off timing groups and the project's own timing checks
+     - +51.0 and +26.0
+     - 0
+     - +8.5 and +13.7
+     - not read
+     - 0
+     - 2,461 and not read
