@@ -67,7 +67,7 @@ Outline and placement
    * - item
      - value
    * - outline
-     - 330.12 x 207.90 um, origin at the lower-left corner in R0
+     - 330.12 x 207.36 um, origin at the lower-left corner in R0
    * - core area
      - 1.08 um inside the outline on each side
    * - signal routing
@@ -178,11 +178,11 @@ columns that alternate VDD and VSS from the west
      - pads
    * - VDD
      - 15.06, 115.06, 215.06, 315.06 um
-     - 28.95, 78.95, 128.95, 178.95 um
+     - 28.68, 78.68, 128.68, 178.68 um
      - 16
    * - VSS
      - 65.06, 165.06, 265.06 um
-     - 28.95, 78.95, 128.95, 178.95 um
+     - 28.68, 78.68, 128.68, 178.68 um
      - 12
 
 Each pad is fed at 16 points, four on each strap beneath it, at 2 um and

@@ -430,8 +430,10 @@ about 160 um wide. The staging buffer, rotator and arbitration fill the band
 between the banks and the port edge; all pins are on M5 along that edge.
 Utilization (standard cells, taps, buffers and clock cells over the core
 area less the macros) is 54% after routing. The height follows from the
-routed cell area of the first full pass, 2,515 um2, which gives 239 rows
-and a partition of 160.056 x 65.88 um.
+routed cell area. The first full pass (2,515 um2) gave 239 rows, and at
+the smaller cell area of run 14 (2,461 um2, after the SLVT tree and the
+ECO's trimming) these held 53.4%, so the partition has 238 rows and is
+160.056 x 65.61 um. The top is then 330.12 x 207.36 um.
 
 Spine. At its middle the spine carries 512 write bits to the east
 partitions, 512 read bits from the west ones and control, about 1,100

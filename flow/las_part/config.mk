@@ -39,15 +39,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
 #
 # Height: utilization is cell area over core area less the banks, 54% after
 # routing. The first synthesis allowed 10% for the tree and repair and came
-# out at 50% after routing. The routed cell area, 2,515.3 um2 (17,535
-# cells), sets it instead:
-#   core area = 8 * 702.24 + 2,515.3 / 0.54 = 10,275.8 um2
-#   core height = 10,275.8 / 159.84 = 64.29 um, so 239 rows (64.53 um),
-#   which leaves about 1% for cells that a new placement adds
+# out at 50% after routing. The routed cell area sets it instead: 239 rows
+# from the first full pass (2,515.3 um2) gave 53.7%, and 53.4% once the
+# SLVT tree and the ECO's trimming took the cell area down by 2% (run 14),
+# so one row less:
+#   238 rows (64.26 um), 53.9% at the cell area of run 14
 # The die adds 1.08 um below the core for the pins and one row (0.27 um)
-# above it, so that the rails stay off the edge: 160.056 x 65.88 um.
-export DIE_AREA = 0 0 160.056 65.88
-export CORE_AREA = 0.108 1.08 159.948 65.61
+# above it, so that the rails stay off the edge: 160.056 x 65.61 um.
+export DIE_AREA = 0 0 160.056 65.61
+export CORE_AREA = 0.108 1.08 159.948 65.34
 
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
