@@ -7,18 +7,19 @@ las_part,bench_shift_to_ns,3898
 las_part,bench_wave_pair_cycles,81
 las_part,bench_wave_read_cycles,64
 las_part,bench_wave_write_cycles,64
-las_part,cell_area_um2,2473
-las_part,core_area_um2,10314.5
-las_part,die_area_um2,10544.5
-las_part,excepted_endpoints,0
-las_part,exceptions,9
-las_part,hold_slack_ns,0.006609
+las_part,cell_area_um2,2465.29
+las_part,core_area_um2,10271.3
+las_part,die_area_um2,10501.3
+las_part,excepted_endpoints,48
+las_part,exceptions,11
+las_part,hold_slack_ns,0.014525
+las_part,max_delays_ns,4
 las_part,period_ns,0.943
-las_part,power_mw,56.7127
-las_part,setup_slack_ns,0.045396
+las_part,power_mw,56.6156
+las_part,setup_slack_ns,0.076533
 las_part,synth_cells,15266
 las_part,timed_endpoints,20988
-las_part,wire_length_um,202929
+las_part,wire_length_um,202048
 las_part-shift,bench_read_latency_cycles,8
 las_part-shift,bench_saturated_from_ns,1952
 las_part-shift,bench_saturated_to_ns,4042
@@ -27,18 +28,19 @@ las_part-shift,bench_shift_to_ns,3898
 las_part-shift,bench_wave_pair_cycles,81
 las_part-shift,bench_wave_read_cycles,64
 las_part-shift,bench_wave_write_cycles,64
-las_part-shift,cell_area_um2,2473
-las_part-shift,core_area_um2,10314.5
-las_part-shift,die_area_um2,10544.5
-las_part-shift,excepted_endpoints,0
-las_part-shift,exceptions,9
-las_part-shift,hold_slack_ns,0.006609
+las_part-shift,cell_area_um2,2465.29
+las_part-shift,core_area_um2,10271.3
+las_part-shift,die_area_um2,10501.3
+las_part-shift,excepted_endpoints,48
+las_part-shift,exceptions,11
+las_part-shift,hold_slack_ns,0.014525
+las_part-shift,max_delays_ns,4
 las_part-shift,period_ns,0.943
-las_part-shift,power_mw,28.6011
-las_part-shift,setup_slack_ns,0.045396
+las_part-shift,power_mw,28.6263
+las_part-shift,setup_slack_ns,0.076533
 las_part-shift,synth_cells,15266
 las_part-shift,timed_endpoints,20988
-las_part-shift,wire_length_um,202929
+las_part-shift,wire_length_um,202048
 las_top,bench_read_latency_cycles,8
 las_top,bench_saturated_from_ns,1952
 las_top,bench_saturated_to_ns,4042
@@ -47,16 +49,17 @@ las_top,bench_shift_to_ns,3898
 las_top,bench_wave_pair_cycles,81
 las_top,bench_wave_read_cycles,64
 las_top,bench_wave_write_cycles,64
-las_top,cell_area_um2,4985.65
+las_top,cell_area_um2,4851.39
 las_top,core_area_um2,24615.3
-las_top,die_area_um2,68631.9
+las_top,die_area_um2,68453.7
 las_top,excepted_endpoints,968
 las_top,exceptions,27
-las_top,hold_slack_ns,0.00764
-las_top,max_delays_ns,0.943
+las_top,hold_slack_ns,0.011649
+las_top,max_delays_ns,4.943
 las_top,period_ns,0.943
-las_top,power_mw,265.676
-las_top,setup_slack_ns,0.011422
-las_top,synth_cells,17056
+las_top,power_mw,265.287
+las_top,setup_slack_ns,0.028276
+las_top,synth_cells,17038
 las_top,timed_endpoints,46762
-las_top,wire_length_um,607688
+las_top,wire_length_um,626507
+las_top-shift,power_mw,121.786
