@@ -11,9 +11,9 @@ this page name the run that made them (the records are in ``runs/``).
 Figures that rest on the SRAM models are estimates, because the models
 have a typical view only.
 
-Both levels passed their sign-off runs on the final layouts in run 12.
-Flat timing across the two levels still misses two items, and the block is
-not signed off until they are closed (see "Known limitations").
+The layouts described here are those of run 15, which passed sign-off at
+both levels and both loads and every check of the project's own, flat
+timing across the two levels included.
 
 Hand-off views
 --------------
@@ -40,7 +40,7 @@ final layouts and the sign-off runs.
    * - ``las_top.v``, ``las_part.v``
      - final netlists with scan
    * - ``las_top_{SS,TT,FF}.spef``, ``las_part_{SS,TT,FF}.spef``
-     - parasitics extracted by the sign-off runs (in the run 12 hand-off the three files of a level are identical)
+     - parasitics extracted by the sign-off runs (the three files of a level are identical, one set of RC rules)
    * - ``constraints/``
      - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``), with those of the views and of the layout
    * - ``las_top_pin_order.csv``, ``las_part_pin_order.csv``
@@ -197,7 +197,7 @@ The specification's limit is 3% at 1.25 times the heaviest load, which is
 bumps as ideal sources. The drop in the bumps, the package and the chip's
 grid is not in these figures and has no share of the 2.4%.
 
-.. list-table:: Static drop, run 12 (estimates)
+.. list-table:: Static drop, run 15 (estimates)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -205,11 +205,11 @@ grid is not in these figures and has no share of the 2.4%.
      - las_part, limit 0.4%
      - las_top, limit 2.0%
    * - functional (both streams saturated, random data)
-     - 0.295% at 56.7 mW
-     - 1.91% VDD, 1.21% VSS at 265.7 mW
+     - 0.323% at 56.6 mW
+     - 1.90% VDD, 1.18% VSS at 265.3 mW
    * - shift (four phases, random fill)
-     - 0.123% at 28.6 mW
-     - 0.820% at 121.6 mW
+     - 0.122% at 28.6 mW
+     - 0.816% at 121.8 mW
 
 The power is per partition and per copy of the top. Both loads count the
 banks twice (see "Timing and power models"), so these figures are
@@ -251,7 +251,7 @@ Clocks
 ``core_clk`` enters on the south edge and rises to the centre of the
 spine, where a balanced trunk feeds the four partitions and the port
 registers at both ends. The Liberty views carry the insertion delay, and
-run 12's sign-off report gives 517 ps of clock latency for the top.
+the top's registers receive it about 330 ps after the port at SS (run 15).
 
 The four phases must come from one 100 MHz source with rising edges
 2.5 ns apart, phase 0 first. In shift and capture a clock multiplexer in
@@ -259,7 +259,7 @@ front of each tree root selects the phase (two in the top, one in each
 partition). The constraints take the phases as ideal at the pins, so any
 skew between them at the pins must fit in the 300 ps uncertainty and the
 capture margin of the paths between the top and the partitions. The top's
-worst shift and capture setup slack was +366 ps at SS in run 12.
+worst shift and capture setup slack was +414 ps at SS in run 15.
 
 The clock multiplexers are plain AND-OR gates and are not glitch-free.
 ``scan_mode`` should therefore change only while ``core_clk``, ``reg_clk``
@@ -453,7 +453,7 @@ number of flops inverts from ``scan_in`` to ``scan_out``. Lockup latches do
 not invert. The chain lists give the position, instance and clock tree of
 each flop.
 
-.. list-table:: Scan chains (lengths from run 12's scan shift check)
+.. list-table:: Scan chains (lengths from the scan shift check, runs 12 to 15)
    :header-rows: 1
    :widths: 16 12 8 30 10 24
 
@@ -530,7 +530,7 @@ each flop.
      - no
      - ``scan_in[67:60]``, ``scan_out[67:60]``
 
-Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 12 the
+Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 15 the
 project's scan shift check passed 484 shift cycles of random data through
 all 68 chains of the final netlist on four phases.
 
@@ -627,7 +627,7 @@ Timing and power models
 * The drop analysis counts the banks twice. Sign-off adds the locked
   3.0 mW of each bank to the internal power of the bank's Liberty view, so
   a bank counts about 5.9 mW where the specification takes 3.0 mW. In
-  run 12 the partition's functional load was 56.7 mW, of which 47.1 mW was
+  run 15 the partition's functional load was 56.6 mW, of which 47.1 mW was
   in the banks. The shift load was 28.6 mW, although the banks' chip enables
   are off in shift, because the 3.0 mW per bank is still added. The drop
   figures are therefore pessimistic.
@@ -641,21 +641,21 @@ Known limitations
 
    * - item
      - limitation
-   * - flat timing, functional mode at SS
-     - The top's bound on the unused scan inputs was one period (943 ps) in run 12 and its hand-off. The top's timing ends it at the partitions' pins, and flat timing at the chains' first flops inside them, where it missed by up to 88 ps at seven endpoints (run 12). The constraints now carry the specification's 4 ns bound, which changes the top's synthesis. No recorded run has signed off a layout with it.
-   * - flat timing, shift mode at FF
-     - Hold at ``u_read_port.request_conflict`` from ``rd_vertex_a[4]`` missed by 3.1 ps (run 12). Flat timing took the port reference over the registers of both levels, 49 ps before this register, and the top's sign-off passes the same check. Padding the path costs its functional setup slack of +13.5 ps at SS. The constraints now take the reference over the top's registers in flat timing too (``port_clock``), and no recorded run has repeated flat timing with it.
    * - SRAM models
      - Typical view only, so figures that involve the macros are estimates.
    * - drop figures
-     - Pessimistic, because the banks count about 5.9 mW each instead of 3.0 mW (run 12).
+     - Pessimistic, because the banks count about 5.9 mW each instead of 3.0 mW (runs 12 and 15).
+   * - flat timing of the scan ports
+     - The timing views end the scan inputs' 4 ns bound at the partitions' pins and read the partition's clock insertion into the memory-test fail outputs' bound as data delay (up to 198 ps pessimistic at SS, run 15). Only flat timing times these paths through the partitions.
+   * - TAP
+     - The TAP of an embedded block: ``BYPASS``, ``IDCODE`` and the memory-test registers, no boundary-scan register, and ``jtag_tdo`` driven to 0 outside the shift states.
    * - memory test load
      - No drop analysis covers memory test. The default schedule runs up to 18 macros together, and all at once runs all 34.
    * - timing views
      - The top's Liberty views cover the functional mode only.
    * - parasitics
-     - The SS, TT and FF SPEF files of the run 12 hand-off are identical, one extraction under three names.
+     - The SS, TT and FF SPEF files of a level are identical, one extraction under three names, because the kit has one set of RC rules (runs 12 and 15).
    * - antennas
-     - Not checked, because the kit has no antenna rules (sign-off reports them as not applicable in run 12).
+     - Not checked, because the kit has no antenna rules (sign-off reports them as not applicable in runs 12 and 15).
    * - placement other than R0
      - Whether the pins fall on the chip's tracks in MX, MY or R180 has not been checked.

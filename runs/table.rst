@@ -172,4 +172,24 @@ and the spine macros rest on their typical-only models.
      - +8.5 and +13.7
      - not read
      - 0
-     - 2,461 and not read
+     - 2,461 and 4,913 (as run 14)
+   * - 14: make signoff from a clean checkout of ``5f36d08``, 70 minutes
+     - ``5f36d08``
+     - both
+     - whole sign-off at both levels and loads, recorded: PASS; own checks but the partition's utilization (53.4%)
+     - +51.0 and +26.0
+     - 0
+     - +8.5 and +13.7
+     - as in 13
+     - 0
+     - 2,461 and 4,913
+   * - 15: partition at 238 rows, scan_mode net repaired, four faults
+     - ``1a0b922``
+     - both
+     - whole sign-off at both levels and loads, recorded: PASS; own checks pass
+     - +76.5 and +28.3
+     - 0
+     - +14.5 and +11.6
+     - not read
+     - 0
+     - 2,465 and 4,851

@@ -14,81 +14,82 @@ port and register manual `doc/interface.rst`, the review table
 
 ![routed top, partitions drawn as their abstracts](doc/layout.png)
 
-The picture is the routed top of run 11 (`runs/11_las_top_drop_views_and_hold.rst`).
+The picture is the routed top of run 15 (`runs/15_record.rst`).
 
-**Status: not signed off.** Both levels give SIGNOFF PASS in whole runs on
-the final layouts (run 12, `runs/12_final_whole_runs.rst`), and the
-project's own checks pass except flat timing, which misses two items: the
-unused scan inputs' one-period bound in the functional mode (by up to
-88 ps inside the partitions) and one hold check in shift mode at FF (by
-3.1 ps). See "Closed and open".
+**Status: signed off.** Both levels pass their whole sign-off runs at both
+loads on the layouts of commit `1a0b922` (run 15, `runs/15_record.rst`),
+and every check of the project's own passes, flat timing across the
+hierarchy included. This commit is the candidate for release 1.0; its
+release run (`make signoff SIGNOFF_WHOLE_FLAGS=--release` from a clean
+checkout) is run 16. See "Closed and open".
 
 ## Targets and results
 
 Figures name the run (a record in `runs/`) and the commit. Figures that
 involve the banks or the spine macros rest on their typical-only SRAM
-models and are estimates.
+models and are estimates. Runs 15 and 16 are of commit `1a0b922`'s layouts
+(run 15 in the working build, run 16 from a clean checkout); the layouts of
+both are the same files byte for byte.
 
-| target | specification | measured | run, commit | status |
+| target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +45.4 ps; top +11.4 ps | 10, 11 (`7431aa6`); 12 | met |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +6.6 ps; top +7.6 ps | 10; 11; 12 | met |
-| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | partition +5.29 ns, top +366 ps setup | 10; 11 | met |
-| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated | held by the sign-off `sdc` and `clocks` checks at both levels | 10; 11 | met |
-| read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 10 | met |
-| flat timing across both levels, every mode at SS and FF | slack >= 0 | clocked setup +6.1 ps, hold +12.1 ps in func; scan inputs' bound -88 ps; shift hold at FF -3.1 ps at one input | own check `flat-timing`, layouts of 10 and 11 | two items missed |
-| SLVT share | at most 25% of cells | partition 0.4%, top 15.8% (flow reports) | 10; 11 | met |
-| partition utilization after routing | 54% | 53.7% | own check `metrics`, 10 | met |
-| top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 11 | met |
-| hold buffers | under 8% of cell area | partition 0.68%, top 4.82%, 2.06% in all | own check `metrics`, 10 and 11 | met |
-| static drop, functional load (estimate) | 0.4% partition, 2.0% top | partition 0.295%; top 1.91% VDD, 1.21% VSS | 10; 11 | met |
-| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.123%; top 0.820% | 10; 12 | met |
-| scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20, longest chain 228 | floorplan check; own check `scan-shift` | met |
-| scan shift of all 68 chains on four phases, final netlist | every bit | 68 of 68 chains, 484 shift cycles | own check `scan-shift`, layouts of 10 and 11 | met |
-| memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist`, layouts of 10 and 11 | met |
-| four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, layouts of 10 and 11 | met |
-| mutants | 26 of 30, 14 of 20 | partition 30 of 30, 20 of 20; top 30 of 30, 20 of 20 | 12 | met |
-| coverage | 90% of lines and branches | 100% | 12 | met |
-| cells | about 113,000 | partition 17,513 placed (15,266 synthesized), top 41,020 placed; 111,072 in all | 10; 11 | near plan |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +76.5 ps; top +28.3 ps | 15 | met |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +14.5 ps; top +11.6 ps | 15 | met |
+| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | top +414 ps setup | 15 | met |
+| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated, from the mean clock arrival at the level's own registers | held by the sign-off `sdc` and `clocks` checks at both levels | 15 | met |
+| read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 15 | met |
+| flat timing across both levels, every mode at SS and FF | slack >= 0 | setup +28.7 ps (func, SS), hold +11.9 ps (shift and capture, FF) | own check `flat-timing`, 15 | met |
+| partition timing views against flat timing | | at most 7.6 ps more slack and 15.2 ps less, at 2,232 pins | own check `views-vs-flat`, 15 | met |
+| SLVT share | at most 25% of cells | partition 1.5%, top 17.9%, 7.4% in all | own check `metrics`, 15 | met |
+| partition utilization after routing | 54% | 54.0% | own check `metrics`, 15 | met |
+| top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 15 | met |
+| hold buffers | under 8% of cell area | partition 1.00%, top 4.09%, 2.02% in all | own check `metrics`, 15 | met |
+| static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15 | met |
+| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.816% (121.8 mW) | 15 | met |
+| scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 15 | met |
+| scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles | own check `scan-shift`, 15 | met |
+| memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist`, 15 | met |
+| four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, 15 | met |
+| faults of this design | each caught | 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 15 | met |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | 15 | met |
+| coverage | 90% of lines and branches | 100% | 15 | met |
+| cells | about 113,000 placed | partition 17,520 (15,266 synthesized), top 39,502; 109,582 in all | 15 | near plan; the specification now plans the measured size |
 
 
 ## Closed and open
 
 Closed:
 
-* Both levels pass their whole sign-off runs on the final layouts: SIGNOFF
-  PASS for `las_part` and `las_top` (run 12, partition layout of run 10,
-  top layout of run 11), and the shift load's drop at both levels.
+* Both levels pass their whole sign-off runs, both loads, on the layouts
+  of commit `1a0b922` (run 15), and the project's own checks all pass.
+* Flat timing across the hierarchy passes every mode and corner. The scan
+  ports outside shift mode carry the specification's 4 ns bound at both
+  levels, and the top's port budgets count from the top's own registers in
+  every timing run (`runs/13_closure.rst`).
+* The top's setup margin is set at its cause: the scan-phase mux inputs no
+  longer sit behind nine and fourteen tree buffers, both levels' trees use
+  SLVT buffers, the clock muxes stand at the spine's centre, and the ECO
+  takes out delay cells that extraction shows are not needed. Top setup
+  went from +11.4 to +28.3 ps and its hold cells from 3,217 to about
+  2,600.
+* The partition's outline is re-derived at 238 rows for 54% utilization
+  after the smaller tree (`runs/14_clean_checkout.rst`).
+* The specification plans the measured size, with cells by unit and the
+  top's growth by class, and states how pessimistic the drop figures are
+  in the bank load (design review rows CR1 to CR5).
 * Hand-off: `make handoff` writes the GDS, netlists, both levels' abstracts
-  and timing views, SPEF, constraints, pin order and drop maps of both
-  loads.
-* The top's static drop, which missed by three times in run 06, passes at
-  1.91% against its 2.0% share: the partition's supply pins are cut into
-  10 um pieces, the spine's straps are denser, and the descriptor macro has
-  a grid of its own (`runs/11_las_top_drop_views_and_hold.rst`).
-* The partition's timing views now include its wires; before, they were
-  up to 170 ps fast, which only flat timing showed.
-* Partition utilization and the top's hold buffers meet their targets.
-* The scan shift simulation through all 68 chains on four phases, memory
-  test and the four-state reset simulation pass on the final netlists.
-* The protocol models (`make model`) pass; their findings M1 to M4 are in
-  the specification, the RTL and the bench.
+  and timing views, SPEF, constraints, pin order, scan chain lists and
+  drop maps with their worst points for both loads.
 
-Open (in `signoff/pending` with its figure):
+Open:
 
-* Flat timing, functional mode at SS: the unused scan inputs carry a
-  one-period bound, which the top's own timing ends at the partitions'
-  pins and flat timing at the chains' first flops inside them, missed by
-  up to 88 ps at seven endpoints. The scan ports' 4 ns bound passed flat
-  timing, but that file is also synthesis's constraint and the change
-  altered the top's netlist and layout, so it was taken back
-  (`runs/12_final_whole_runs.rst`).
-* Flat timing, shift mode at FF: hold at `u_read_port.request_conflict`
-  from `rd_vertex_a[4]` misses by 3.1 ps. Flat timing takes the port
-  budget from the mean clock arrival over the registers of both levels,
-  which lies 49 ps before this register; the top's own sign-off passes the
-  same check. The path has 13.5 ps of functional setup slack at SS, so the
-  hold padding that would close it costs setup.
+* Release 1.0 waits for run 16, the release bars from a clean checkout of
+  this commit.
+* The scan-shift check finds a clock gate with an open test enable only
+  where the gate's enable falls while shifting; of four gates tried, one
+  showed it.
+* No drop analysis covers memory test, and the top's timing views cover
+  the functional mode only (integration notes, *Known limitations*).
 
 RTL freeze: declared at `f4130f5`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -106,8 +107,8 @@ equivalence). `rumur` is needed for `make model` only.
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place-las_part`, `make place-las_top` | synthesis, floorplan, scan and placement of a level |
 | `make final-las_part`, `make final-las_top` | a level to routed DEF and GDS, with its ECO stage |
-| `make signoff` | both levels to GDS, every sign-off run (both loads) and the project's own checks |
-| `make handoff` | GDS, netlists, the abstracts and timing models of both levels, SPEF, constraints, pin order and drop maps in `build/handoff` |
+| `make signoff` | both levels to GDS, every sign-off run (both loads) and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_WHOLE_FLAGS=--release` runs the release bars |
+| `make handoff` | GDS, netlists, the abstracts and timing models of both levels, SPEF, constraints, pin order, scan chain lists and drop maps in `build/handoff` |
 | `make model` | the protocol models (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a
