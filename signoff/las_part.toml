@@ -72,10 +72,3 @@ reason = "scan flops and chains are stitched by the flow after the floorplan"
 [vars]
 load = ""
 
-# hazards of this design, each planted in a copy of the built netlists
-[[fault]]
-name = "bank_enabled_in_shift"
-build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g_bank[3].u_bank.u_ram.u_ram' ce_in 1"
-command = "make -f scripts/checks.mk scan-shift"
-says = "times in shift"
-needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]

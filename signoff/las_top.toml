@@ -140,3 +140,12 @@ build = "python3 tests/faults/edit_netlist.py build/las_top/final/las_top.v 'u_s
 command = "make -f scripts/checks.mk scan-shift"
 says = "bits mismatched"
 needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
+
+# a partition's hazard, planted in the partition's netlist: the scan shift check reads
+# both levels, which exist only once the top is built
+[[fault]]
+name = "bank_enabled_in_shift"
+build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g_bank[3].u_bank.u_ram.u_ram' ce_in 1"
+command = "make -f scripts/checks.mk scan-shift"
+says = "times in shift"
+needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
