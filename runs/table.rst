@@ -193,3 +193,13 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,465 and 4,851
+   * - 16: release run from a clean checkout of ``f4a72b7``
+     - ``f4a72b7``
+     - both
+     - make signoff with the release bars: PASS at both levels and loads, own checks pass
+     - +76.5 and +28.3
+     - 0
+     - +14.5 and +11.6
+     - not read
+     - 0
+     - 2,465 and 4,851

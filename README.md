@@ -16,12 +16,13 @@ port and register manual `doc/interface.rst`, the review table
 
 The picture is the routed top of run 15 (`runs/15_record.rst`).
 
-**Status: signed off.** Both levels pass their whole sign-off runs at both
-loads on the layouts of commit `1a0b922` (run 15, `runs/15_record.rst`),
-and every check of the project's own passes, flat timing across the
-hierarchy included. This commit is the candidate for release 1.0; its
-release run (`make signoff SIGNOFF_WHOLE_FLAGS=--release` from a clean
-checkout) is run 16. See "Closed and open".
+**Status: release 1.0, commit `f4a72b7`, signed off.** The release run
+(run 16, `runs/16_release.rst`) passed the release bars at both levels,
+with nothing open, from a clean checkout: `make signoff
+SIGNOFF_WHOLE_FLAGS=--release`, every sign-off run at both loads and every
+check of the project's own, flat timing across the hierarchy included.
+Its figures equal those of run 15 in the table below, which were recorded
+on the same layouts. See "Closed and open".
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ both are the same files byte for byte.
 | partition utilization after routing | 54% | 54.0% | own check `metrics`, 15 | met |
 | top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 15 | met |
 | hold buffers | under 8% of cell area | partition 1.00%, top 4.09%, 2.02% in all | own check `metrics`, 15 | met |
-| static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15 | met |
+| static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15, 16 | met |
 | static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.816% (121.8 mW) | 15 | met |
 | scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 15 | met |
 | scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles | own check `scan-shift`, 15 | met |
@@ -83,8 +84,10 @@ Closed:
 
 Open:
 
-* Release 1.0 waits for run 16, the release bars from a clean checkout of
-  this commit.
+* The partition's configuration holds no fault of its own: the hazard of a
+  bank left enabled in shift is planted in the partition's netlist but
+  caught by the scan shift check, which reads both levels and so stands in
+  the top's configuration.
 * The scan-shift check finds a clock gate with an open test enable only
   where the gate's enable falls while shifting; of four gates tried, one
   showed it.
