@@ -85,7 +85,7 @@ signoff-las_top: signoff-las_part final-las_top
 	signoff run signoff/las_top.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
 
 checks: signoff-las_top
-	$(SUBMAKE) scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing views-vs-flat metrics
+	$(SUBMAKE) scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics
 
 signoff: signoff-las_part signoff-las_top checks
 

@@ -558,7 +558,13 @@ in Murphi (``model/protocol/``, ``make model``). The self-checking testbench
 saturates both streams with random data, prints ``wave_write_cycles``,
 ``wave_read_cycles``, ``wave_pair_cycles`` and ``read_latency_cycles`` and
 gives the activity for power. The project's own scripts cover what the
-sign-off command does not measure: the scan shift simulation through every
-chain with all four phases, the four-state reset simulation, flat timing
-across the hierarchy, utilization, channel width, SLVT share, hold-buffer
-area and the placed design against this floorplan.
+sign-off command does not measure: the scan shift simulation, the
+four-state reset simulation, flat timing across the hierarchy,
+utilization, channel width, SLVT share, hold-buffer area and the placed
+design against this floorplan.
+
+The scan shift simulation runs every chain of the top on all four phases,
+and the partition's own chains on its scan clock from the partition's
+netlist alone. While shifting, every macro's chip enable must stay low and
+every clock gate's test enable high, and with ``scan_mode`` low every scan
+output must be 0.

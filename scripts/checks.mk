@@ -1,10 +1,10 @@
 # the project's own checks beside sign-off, from the project root:
-#   make -f scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing views-vs-flat metrics
+#   make -f scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics
 # CHECK_STAGE=placed runs them on the placed netlists in place of the final ones
 
 include tools/checks.mk
 
-.PHONY: scan-shift scan-shift-bad-case mbist-netlist mbist-netlist-bad-case reset-xprop reset-xprop-rtl \
+.PHONY: scan-shift scan-shift-bad-case scan-shift-part scan-shift-part-bad-case mbist-netlist mbist-netlist-bad-case reset-xprop reset-xprop-rtl \
 	reset-xprop-netlist reset-xprop-bad-case flat-timing flat-timing-estimated flat-timing-bad-case metrics \
 	metrics-bad-case
 
@@ -67,7 +67,7 @@ define scan_shift
 	$(call require,$(TOP_NETLIST) $(PART_NETLIST) $(TOP_CHAINS) $(PART_CHAINS),netlists and chain lists of the $(CHECK_STAGE) stage)
 	rm -rf $(1)
 	$(call cell_models,$(1))
-	python3 scripts/scan_shift.py --top-netlist $(TOP_NETLIST) --part-netlist $(PART_NETLIST) \
+	python3 scripts/scan_shift.py --level las_top --top-netlist $(TOP_NETLIST) --part-netlist $(PART_NETLIST) \
 	  --top-chains $(TOP_CHAINS) --part-chains $(PART_CHAINS) --models $(1)/cells.v $(MACRO_MODELS) \
 	  --bench scripts/scan_shift.sv --out $(1) $(2)
 	$(call simulate,scan_shift_tb,$(CHECK_SEED),$(1)/files.f,+seed=$(CHECK_SEED)) > $(1)/sim.log 2>&1; \
@@ -91,6 +91,41 @@ scan-shift-bad-case:
 	    || { echo "FAIL scan-shift-bad-case: chain $$row passed with a broken link"; exit 1; }; \
 	done < $(STAGE_DIR)/scan_shift_bad_case/broken_rows.txt
 	@echo "scan-shift-bad-case: the broken chains failed, as they must ($$(tr '\n' ',' < $(STAGE_DIR)/scan_shift_bad_case/broken_rows.txt))"
+
+# scan shift of the partition alone: its 12 chains on its own scan clock, its eight
+# macros' chip enables and its gated scan outputs, from the partition's build only
+
+SCAN_SHIFT_PART_CASE := tests/cases/scan_shift_part_broken_link.txt
+
+# arguments: directory, further arguments of the preparation
+define scan_shift_part
+	$(call require,$(PART_NETLIST) $(PART_CHAINS),netlist and chain list of the partition's $(CHECK_STAGE) stage)
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/cell_models.py --liberty $(call cell_libs,TT) --netlist $(PART_NETLIST) -o $(1)/cells.v
+	python3 scripts/scan_shift.py --level las_part --part-netlist $(PART_NETLIST) --part-chains $(PART_CHAINS) \
+	  --models $(1)/cells.v $(MACRO_MODELS) --bench scripts/scan_shift.sv --out $(1) $(2)
+	$(call simulate,scan_shift_tb,$(CHECK_SEED),$(1)/files.f,+seed=$(CHECK_SEED)) > $(1)/sim.log 2>&1; \
+	  echo $$? > $(1)/exit_code
+	@sed -n '/^chain /,/^SCAN SHIFT/p' $(1)/sim.log
+	@echo "netlist: $(PART_NETLIST) alone; chains: $(PART_CHAINS)"
+endef
+
+scan-shift-part:
+	$(call scan_shift_part,$(STAGE_DIR)/scan_shift_part,)
+	@test "$$(cat $(STAGE_DIR)/scan_shift_part/exit_code)" = 0 && grep -q '^SCAN SHIFT PASS' $(STAGE_DIR)/scan_shift_part/sim.log \
+	  || { echo "FAIL scan-shift-part: see $(STAGE_DIR)/scan_shift_part/sim.log"; exit 1; }
+
+# the link named in the case is broken in a copy of the partition's netlist, and its chain must fail
+scan-shift-part-bad-case:
+	$(call scan_shift_part,$(STAGE_DIR)/scan_shift_part_bad_case,--break-link $(SCAN_SHIFT_PART_CASE))
+	@test "$$(cat $(STAGE_DIR)/scan_shift_part_bad_case/exit_code)" != 0 \
+	  || { echo "FAIL scan-shift-part-bad-case: the simulation passed with a broken link"; exit 1; }
+	@while read -r row; do \
+	  grep -q "^$$row .* FAIL$$" $(STAGE_DIR)/scan_shift_part_bad_case/sim.log \
+	    || { echo "FAIL scan-shift-part-bad-case: chain $$row passed with a broken link"; exit 1; }; \
+	done < $(STAGE_DIR)/scan_shift_part_bad_case/broken_rows.txt
+	@echo "scan-shift-part-bad-case: the broken chain failed, as it must ($$(tr '\n' ',' < $(STAGE_DIR)/scan_shift_part_bad_case/broken_rows.txt))"
 
 # memory test of the bench on the netlist of the whole top
 

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Chain table, file list and optional broken copy of a netlist for the shift simulation."""
+"""Chain table, file list and optional broken copy of a netlist for the shift simulation.
+
+The whole top (level las_top) reads both netlists and shifts on four phases; the
+partition alone (level las_part) reads its own netlist and shifts on one clock.
+"""
 
 import argparse
 import re
@@ -8,6 +12,7 @@ from pathlib import Path
 
 CHAIN_LIMIT = 250
 MACROS = 34
+PART_MACROS = 8
 PARTITIONS = 4
 
 
@@ -83,16 +88,23 @@ def macro_names(netlist):
     return pattern.findall(Path(netlist).read_text())
 
 
+def clock_gate_names(netlist):
+    pattern = re.compile(r"^\s*ICGx\w*\s+(\\\S+|\S+)\s*\(", re.M)
+    return pattern.findall(Path(netlist).read_text())
+
+
 def escaped(name):
     # an escaped identifier ends at a space, so a hierarchical name can go on after it
     return name + " " if name.startswith("\\") else name
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-netlist", required=True)
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=("las_top", "las_part"), default="las_top",
+                        help="las_top: the whole top with its four partitions; las_part: one partition alone")
+    parser.add_argument("--top-netlist")
     parser.add_argument("--part-netlist", required=True)
-    parser.add_argument("--top-chains", required=True)
+    parser.add_argument("--top-chains")
     parser.add_argument("--part-chains", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--bench", required=True)
@@ -100,54 +112,85 @@ def main():
     parser.add_argument("--break-link", help="file naming level, chain and position of a link to break")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    whole = args.level == "las_top"
+    if whole and not (args.top_netlist and args.top_chains):
+        sys.exit("level las_top needs --top-netlist and --top-chains")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    top = read_chains(args.top_chains)
+    top = read_chains(args.top_chains) if whole else {}
     part = read_chains(args.part_chains)
 
-    # chains 0 to 19 are the top's, then 12 for each partition copy
+    # chains 0 to 19 are the top's, then 12 for each partition copy; a partition
+    # alone shifts its 12 chains on its own scan clock, phase 0 of the bench
     table = []
     for chain, entries in sorted(top.items()):
         flops, lockups = summary(entries)
         table.append((f"top {chain}", top_phase(chain, entries), flops, lockups))
-    for copy in range(PARTITIONS):
+    for copy in range(PARTITIONS if whole else 1):
         for chain, entries in sorted(part.items()):
             flops, lockups = summary(entries)
-            table.append((f"u_part{copy} {chain}", copy, flops, lockups))
+            table.append((f"u_part{copy} {chain}" if whole else f"las_part {chain}", copy, flops, lockups))
 
     failures = [f"{name}: {flops} flops" for name, _, flops, _ in table if flops > CHAIN_LIMIT or flops == 0]
     if failures:
         print("chains over the limit of", CHAIN_LIMIT, "flops or empty:", ", ".join(failures))
 
-    netlists = {"las_top": args.top_netlist, "las_part": args.part_netlist}
+    netlists = {"las_part": args.part_netlist}
+    if whole:
+        netlists["las_top"] = args.top_netlist
     if args.break_link:
         words = [line.split() for line in Path(args.break_link).read_text().splitlines()
                  if line.strip() and not line.startswith("#")]
         if len(words) != 1 or len(words[0]) != 3 or words[0][0] not in netlists:
-            sys.exit(f"{args.break_link}: expected one line 'LEVEL CHAIN POSITION'")
+            sys.exit(f"{args.break_link}: expected one line 'LEVEL CHAIN POSITION' with a level of this run")
         level, chain, position = words[0][0], int(words[0][1]), int(words[0][2])
         broken = out / f"{level}_broken.v"
         break_link(netlists[level], top if level == "las_top" else part, chain, position, broken)
         netlists[level] = str(broken)
-        rows = [f"top {chain}"] if level == "las_top" else [f"u_part{copy} {chain}" for copy in range(PARTITIONS)]
+        if level == "las_top":
+            rows = [f"top {chain}"]
+        elif whole:
+            rows = [f"u_part{copy} {chain}" for copy in range(PARTITIONS)]
+        else:
+            rows = [f"las_part {chain}"]
         (out / "broken_rows.txt").write_text("\n".join(rows) + "\n")
 
-    ports = re.search(r"input\s*\[(\d+):0\]\s*scan_in\s*;", Path(args.top_netlist).read_text())
+    dut_netlist = args.top_netlist if whole else args.part_netlist
+    ports = re.search(r"input\s*\[(\d+):0\]\s*scan_in\s*;", Path(dut_netlist).read_text())
     if not ports or int(ports.group(1)) + 1 != len(table):
-        sys.exit(f"{args.top_netlist}: scan_in is not {len(table)} bits wide, as the chain lists make it")
+        sys.exit(f"{dut_netlist}: scan_in is not {len(table)} bits wide, as the chain lists make it")
 
     # every macro's chip enable, which must stay low while scan_mode is high
     macros = []
-    for copy in range(PARTITIONS):
-        macros += [f"u_part{copy}.{escaped(name)}" for name in macro_names(netlists["las_part"])]
-    macros += [escaped(name) for name in macro_names(netlists["las_top"])]
-    if len(macros) != MACROS:
-        sys.exit(f"found {len(macros)} macros in the netlists, not {MACROS}")
+    part_macros = macro_names(netlists["las_part"])
+    if len(part_macros) != PART_MACROS:
+        sys.exit(f"found {len(part_macros)} macros in {netlists['las_part']}, not {PART_MACROS}")
+    if whole:
+        for copy in range(PARTITIONS):
+            macros += [f"u_part{copy}.{escaped(name)}" for name in part_macros]
+        macros += [escaped(name) for name in macro_names(netlists["las_top"])]
+        if len(macros) != MACROS:
+            sys.exit(f"found {len(macros)} macros in the netlists, not {MACROS}")
+    else:
+        macros = [escaped(name) for name in part_macros]
+
+    # every clock gate's test enable, which must be high while scan_en is
+    gates = []
+    if whole:
+        for copy in range(PARTITIONS):
+            gates += [f"u_part{copy}.{escaped(name)}" for name in clock_gate_names(netlists["las_part"])]
+        gates += [escaped(name) for name in clock_gate_names(netlists["las_top"])]
+    else:
+        gates = [escaped(name) for name in clock_gate_names(netlists["las_part"])]
+    if not gates:
+        sys.exit("found no clock gate in the netlists")
 
     longest = max(flops for _, _, flops, _ in table)
+    sources = f"{args.top_chains} and {args.part_chains}" if whole else args.part_chains
     lines = [
-        f"// written by {Path(__file__).name} from {args.top_chains} and {args.part_chains}",
+        f"// written by {Path(__file__).name} from {sources}",
+        *([] if whole else ["`define LAS_PART_ONLY"]),
         f"localparam int CHAINS = {len(table)};",
         f"localparam int CYCLES = {longest + args.extra_cycles};",
         "localparam int CHAIN_PHASE [CHAINS] = '{" + ", ".join(str(row[1]) for row in table) + "};",
@@ -157,14 +200,17 @@ def main():
         f"localparam int MACROS = {len(macros)};",
         "localparam string MACRO_NAME [MACROS] = '{" + ", ".join(f'"{name.strip()}"' for name in macros) + "};",
         "`define LAS_MACRO_ENABLES {" + ", ".join(f"dut.{name}.ce_in" for name in reversed(macros)) + "}",
+        f"localparam int GATES = {len(gates)};",
+        "localparam string GATE_NAME [GATES] = '{" + ", ".join(f'"{name.strip()}"' for name in gates) + "};",
+        "`define LAS_GATE_TEST_ENABLES {" + ", ".join(f"dut.{name}.SE" for name in reversed(gates)) + "}",
     ]
     (out / "scan_chains.svh").write_text("\n".join(lines) + "\n")
 
     files = [f"+incdir+{out.resolve()}", *[str(Path(m).resolve()) for m in args.models],
-             str(Path(netlists["las_part"]).resolve()), str(Path(netlists["las_top"]).resolve()),
+             *[str(Path(netlists[level]).resolve()) for level in ("las_part", "las_top") if level in netlists],
              str(Path(args.bench).resolve())]
     (out / "files.f").write_text("\n".join(files) + "\n")
-    print(f"{len(table)} chains, longest {longest} flops, {longest + args.extra_cycles} shift cycles")
+    print(f"{args.level}: {len(table)} chains, {len(macros)} macros, {len(gates)} clock gates, longest {longest} flops, {longest + args.extra_cycles} shift cycles")
     if failures:
         sys.exit(1)
 

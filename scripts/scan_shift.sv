@@ -18,6 +18,39 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef LAS_PART_ONLY
+  // the partition alone: its scan clock is phase 0, its core clock stopped
+  las_part dut (
+    .core_clk(1'b0),
+    .core_rst_n(1'b0),
+    .scan_clk(phase_clock[0]),
+    .part_id(2'd0),
+    .wr_valid(1'b0),
+    .wr_page(3'd0),
+    .wr_slot(5'd0),
+    .wr_vertex_group(1'b0),
+    .wr_mask(4'd0),
+    .wr_data(256'd0),
+    .wr_last(1'b0),
+    .wr_credit(),
+    .wr_complete(),
+    .rd_valid(1'b0),
+    .rd_page(3'd0),
+    .rd_vertex_a(5'd0),
+    .rd_vertex_b(5'd0),
+    .rd_group(2'd0),
+    .rd_resp_valid(),
+    .rd_resp_data(),
+    .bist_select(1'b0),
+    .bist_start(1'b0),
+    .bist_done(),
+    .bist_fail(),
+    .scan_mode(scan_mode),
+    .scan_en(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
   las_top dut (
     .core_clk(1'b0),
     .core_rst_n(1'b0),
@@ -66,6 +99,7 @@ module scan_shift_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+`endif
 
   bit   pattern  [CHAINS][CYCLES + 1];
   logic observed [CHAINS][CYCLES];
@@ -117,6 +151,11 @@ module scan_shift_tb;
   int macro_enables [MACROS];
   assign macro_enable = `LAS_MACRO_ENABLES;
 
+  // every clock gate passes the clock while shifting: its test enable is high
+  logic [GATES-1:0] gate_test_enable;
+  int gate_test_lows [GATES];
+  assign gate_test_enable = `LAS_GATE_TEST_ENABLES;
+
   always @(posedge phase_clock[0] or posedge phase_clock[1] or posedge phase_clock[2] or posedge phase_clock[3]) begin
     #(SETTLE);
     if (scan_mode) begin
@@ -124,12 +163,17 @@ module scan_shift_tb;
         if (macro_enable[macro] !== 1'b0)
           macro_enables[macro]++;
       end
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_test_enable[gate] !== 1'b1)
+          gate_test_lows[gate]++;
+      end
     end
   end
 
   initial begin
     int failed;
     int enabled;
+    int open_gates;
     int not_held;
     logic [CHAINS-1:0] held;
     int seed;
@@ -192,6 +236,16 @@ module scan_shift_tb;
       failed++;
     $display("macros enabled in shift: %0d of %0d", enabled, MACROS);
 
+    open_gates = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (gate_test_lows[gate] != 0) begin
+        $display("clock gate %s test enable not high %0d times in shift", GATE_NAME[gate], gate_test_lows[gate]);
+        open_gates++;
+      end
+    end
+    failed += open_gates;
+    $display("clock gates with the test enable high in shift: %0d of %0d", GATES - open_gates, GATES);
+
     // with scan_mode low every scan output is held at 0
     scan_mode = 1'b0;
     #(SETTLE);
@@ -209,7 +263,7 @@ module scan_shift_tb;
     if (failed == 0) begin
       $display("SCAN SHIFT PASS %0d chains, %0d shift cycles", CHAINS, CYCLES);
     end else begin
-      $display("SCAN SHIFT FAIL %0d failures (chains, enabled macros, scan outputs)", failed);
+      $display("SCAN SHIFT FAIL %0d failures (chains, enabled macros, clock gates, scan outputs)", failed);
       $error("%0d failures", failed);
     end
     $finish;

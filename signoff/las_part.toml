@@ -72,3 +72,33 @@ reason = "scan flops and chains are stitched by the flow after the floorplan"
 [vars]
 load = ""
 
+
+# hazards of the partition, each planted in a copy of its built netlist and caught
+# by the scan shift check of the partition alone, which needs no other level
+[[fault]]
+name = "bank_enabled_in_shift"
+build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g_bank[6].u_bank.u_ram.u_ram' ce_in 1"
+command = "make -f scripts/checks.mk scan-shift-part"
+says = "times in shift"
+needs = ["build/las_part/final/las_part.v", "build/las_part/scan_chains.txt"]
+
+[[fault]]
+name = "scan_output_not_gated"
+build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v scan_out_gate_3 B 1"
+command = "make -f scripts/checks.mk scan-shift-part"
+says = "with scan_mode low"
+needs = ["build/las_part/final/las_part.v", "build/las_part/scan_chains.txt"]
+
+[[fault]]
+name = "clock_mux_scan_clock_blocked"
+build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v u_clock_mux.u_mux B2 0"
+command = "make -f scripts/checks.mk scan-shift-part"
+says = "bits mismatched"
+needs = ["build/las_part/final/las_part.v", "build/las_part/scan_chains.txt"]
+
+[[fault]]
+name = "clock_gate_test_enable_open"
+build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g_bank[2].u_bank.u_clock_gate.u_icg' SE 0"
+command = "make -f scripts/checks.mk scan-shift-part"
+says = "test enable not high"
+needs = ["build/las_part/final/las_part.v", "build/las_part/scan_chains.txt"]

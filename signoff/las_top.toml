@@ -138,7 +138,7 @@ needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "bu
 name = "clock_gate_test_enable_open"
 build = "python3 tests/faults/edit_netlist.py build/las_top/final/las_top.v 'u_scoreboard.g_slot[5].u_fields_gate.u_icg' SE 0"
 command = "make -f scripts/checks.mk scan-shift"
-says = "bits mismatched"
+says = "test enable not high"
 needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
 
 # a partition's hazard, planted in the partition's netlist: the scan shift check reads
