@@ -53,11 +53,12 @@ ci-function:
 	signoff run signoff/las_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_part
 	signoff run signoff/las_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_top
 
-# the partition through global placement, held to its floorplan, and its
-# placed netlist proved equal to the RTL with scan held off
+# the partition through global placement, held to its floorplan, its placed
+# netlist proved equal to the RTL with scan held off, and its chains shifted
 ci-flow: place-las_part check-placed-las_part check-placed-bad-case check-floorplan-las_part check-floorplan-bad-case
 	$(MAKE) --no-print-directory equiv-las_part EQUIV_NETLIST=$(BUILD)/las_part/placed.v \
 	  EQUIV_HOLD=scan_en=0 EQUIV_REMOVE=scan_out
+	$(SUBMAKE) scripts/checks.mk scan-shift-part scan-shift-part-bad-case CHECK_STAGE=placed
 
 # constraints and taps of both levels before routing
 ci-early: place-las_part synth-las_top
