@@ -86,7 +86,7 @@ signoff-las_top: signoff-las_part final-las_top
 	signoff run signoff/las_top.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
 
 checks: signoff-las_top
-	$(SUBMAKE) scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics
+	$(SUBMAKE) scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
 
 signoff: signoff-las_part signoff-las_top checks
 
@@ -110,6 +110,7 @@ handoff: views-las_top
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp -r constraints/. $(HANDOFF)/constraints/
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true
+	$(foreach level,$(LEVELS),python3 scripts/pin_tracks.py $(BUILD)/$(level)/final/$(level).def > $(HANDOFF)/$(level)_pin_tracks.txt &&) true
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)_scan_chains.txt &&) true
 	$(call ir_map,las_part,VDD,,0.4)
 	$(call ir_map,las_part,VSS,,0.4)

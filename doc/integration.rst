@@ -80,8 +80,8 @@ Outline and placement
      - M1 to M9 over the whole outline
    * - halo
      - none in the abstract
-   * - orientations
-     - R0, MX, MY and R180
+   * - orientation
+     - R0, with the origin on a multiple of 0.192 um in x and y
 
 The abstract obstructs all metal layers over the whole outline, so the
 chip's wires go around the block and not over it. The partitions reach the
@@ -90,15 +90,26 @@ and within 0.27 um of the north and south edges. The chip must therefore
 keep its cells back from the outline by whatever its spacing rules
 require.
 
-The 90 degree rotations are not allowed, because the rows and the pins
-would then run against the preferred directions of the kit's layers (M4
-and M6 horizontal, M5 and M7 vertical). In MY the write port is on the
-east edge and the read port on the west edge, and in MX the south pins move
-to the north edge. The bump pattern is symmetric about both centre lines
-of the die, so it holds in all four orientations. The pin order CSV gives
-positions in R0. Whether the mirrored positions fall on the chip's
-routing tracks depends on the chip's track offsets, and no run of this
-project has checked it.
+Every signal pin is centred on a track of its layer: the west and east
+pins alternate between M4 (pitch 0.048 um, offset 0.012 um) and M6 (pitch
+0.064 um, offset 0.016 um), and the south pins between M5 and M7 with the
+same pitches and offsets. With the chip's tracks at the kit's offsets from
+the chip's origin, R0 keeps every pin on a track when the block's origin
+lies on a multiple of 0.192 um in x and in y. No mirrored placement does.
+Mirroring across a vertical axis maps the M5 tracks onto themselves only
+about axes at 0.012 um modulo 0.024 um, and the M7 tracks only about axes
+at 0.016 um modulo 0.032 um, and no axis meets both. MY therefore leaves the M7
+or the M5 pins at least 8 nm off the chip's tracks, MX does the same to
+the M6 or M4 pins, and R180 to both. ``las_top_pin_tracks.txt`` in the
+hand-off (``scripts/pin_tracks.py``, from the final DEF) gives the
+condition for each orientation. A chip that needs mirrored copies must
+either route to off-track pins or take a variant of the block with its
+pins moved, which this project does not build.
+
+The 90 degree rotations are not allowed either, because the rows and the
+pins would then run against the preferred directions of the kit's layers
+(M4 and M6 horizontal, M5 and M7 vertical). The bump pattern is symmetric
+about both centre lines of the die.
 
 Pins
 ----
@@ -658,4 +669,4 @@ Known limitations
    * - antennas
      - Not checked, because the kit has no antenna rules (sign-off reports them as not applicable in runs 12 and 15).
    * - placement other than R0
-     - Whether the pins fall on the chip's tracks in MX, MY or R180 has not been checked.
+     - MX, MY and R180 put the pins of one of the two layers on each edge at least 8 nm off the chip's tracks (``pin-tracks`` check, outline and placement above).

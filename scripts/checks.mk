@@ -1,5 +1,5 @@
 # the project's own checks beside sign-off, from the project root:
-#   make -f scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics
+#   make -f scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
 # CHECK_STAGE=placed runs them on the placed netlists in place of the final ones
 
 include tools/checks.mk
@@ -370,3 +370,28 @@ metrics-bad-case:
 	@grep -q '^SLVT share .* las_part .* FAIL$$' $(STAGE_DIR)/metrics_bad_case/metrics.txt \
 	  || { echo "FAIL metrics-bad-case: the SLVT share passed"; exit 1; }
 	@echo "metrics-bad-case: the SLVT share failed, as it must"
+
+# pins of both levels on their routing tracks, and the origins that keep them on the chip's
+
+PIN_TRACKS_CASE := tests/cases/pin_tracks_shifted_pin.sed
+
+pin-tracks:
+	$(call require,$(TOP_DEF) $(PART_DEF),DEF files of the $(CHECK_STAGE) stage)
+	mkdir -p $(STAGE_DIR)/pin_tracks
+	python3 scripts/pin_tracks.py $(PART_DEF) | tee $(STAGE_DIR)/pin_tracks/las_part.txt
+	python3 scripts/pin_tracks.py $(TOP_DEF) | tee $(STAGE_DIR)/pin_tracks/las_top.txt
+
+# a copy of the top's DEF with one pin moved 8 nm along its edge must fail
+pin-tracks-bad-case:
+	$(call require,$(TOP_DEF),DEF file of the $(CHECK_STAGE) stage)
+	mkdir -p $(STAGE_DIR)/pin_tracks_bad_case
+	sed -f $(PIN_TRACKS_CASE) $(TOP_DEF) > $(STAGE_DIR)/pin_tracks_bad_case/las_top.def
+	@! cmp -s $(TOP_DEF) $(STAGE_DIR)/pin_tracks_bad_case/las_top.def \
+	  || { echo "FAIL pin-tracks-bad-case: $(PIN_TRACKS_CASE) changed nothing"; exit 1; }
+	-python3 scripts/pin_tracks.py $(STAGE_DIR)/pin_tracks_bad_case/las_top.def > $(STAGE_DIR)/pin_tracks_bad_case/las_top.txt 2>&1
+	@cat $(STAGE_DIR)/pin_tracks_bad_case/las_top.txt
+	@grep -q '^PIN TRACKS FAIL 1 ' $(STAGE_DIR)/pin_tracks_bad_case/las_top.txt \
+	  || { echo "FAIL pin-tracks-bad-case: the moved pin was not found"; exit 1; }
+	@echo "pin-tracks-bad-case: the moved pin failed, as it must"
+
+.PHONY: pin-tracks pin-tracks-bad-case
