@@ -661,7 +661,7 @@ Known limitations
    * - TAP
      - The TAP of an embedded block: ``BYPASS``, ``IDCODE`` and the memory-test registers, no boundary-scan register, and ``jtag_tdo`` driven to 0 outside the shift states.
    * - memory test load
-     - No drop analysis covers memory test. The default schedule runs up to 18 macros together, and all at once runs all 34.
+     - No drop analysis covers memory test. The default schedule runs up to 18 macros together, and all at once runs all 34. The saturated functional load already accesses each of the 32 banks about once a cycle (four writes and four reads a cycle in each partition) with the datapath toggling, while memory test accesses each macro at most once a cycle with the datapath idle, so its drop is expected below the functional figure. This is reasoning only and no run has measured it.
    * - timing views
      - The top's Liberty views cover the functional mode only.
    * - parasitics

@@ -81,16 +81,19 @@ scan-shift:
 	@test "$$(cat $(STAGE_DIR)/scan_shift/exit_code)" = 0 && grep -q '^SCAN SHIFT PASS' $(STAGE_DIR)/scan_shift/sim.log \
 	  || { echo "FAIL scan-shift: see $(STAGE_DIR)/scan_shift/sim.log"; exit 1; }
 
+# a run with a broken link must fail, and so must every chain through it; argument: directory
+define broken_link_failed
+	@test "$$(cat $(1)/exit_code)" != 0 || { echo "FAIL $@: the simulation passed with a broken link"; exit 1; }
+	@while read -r row; do \
+	  grep -q "^$$row .* FAIL$$" $(1)/sim.log || { echo "FAIL $@: chain $$row passed with a broken link"; exit 1; }; \
+	done < $(1)/broken_rows.txt
+	@echo "$@: the broken chains failed, as they must ($$(tr '\n' ',' < $(1)/broken_rows.txt))"
+endef
+
 # the link named in the case is broken in a copy of the netlist, and the chain through it must fail
 scan-shift-bad-case:
 	$(call scan_shift,$(STAGE_DIR)/scan_shift_bad_case,--break-link $(SCAN_SHIFT_CASE))
-	@test "$$(cat $(STAGE_DIR)/scan_shift_bad_case/exit_code)" != 0 \
-	  || { echo "FAIL scan-shift-bad-case: the simulation passed with a broken link"; exit 1; }
-	@while read -r row; do \
-	  grep -q "^$$row .* FAIL$$" $(STAGE_DIR)/scan_shift_bad_case/sim.log \
-	    || { echo "FAIL scan-shift-bad-case: chain $$row passed with a broken link"; exit 1; }; \
-	done < $(STAGE_DIR)/scan_shift_bad_case/broken_rows.txt
-	@echo "scan-shift-bad-case: the broken chains failed, as they must ($$(tr '\n' ',' < $(STAGE_DIR)/scan_shift_bad_case/broken_rows.txt))"
+	$(call broken_link_failed,$(STAGE_DIR)/scan_shift_bad_case)
 
 # scan shift of the partition alone: its 12 chains on its own scan clock, its eight
 # macros' chip enables and its gated scan outputs, from the partition's build only
@@ -119,13 +122,7 @@ scan-shift-part:
 # the link named in the case is broken in a copy of the partition's netlist, and its chain must fail
 scan-shift-part-bad-case:
 	$(call scan_shift_part,$(STAGE_DIR)/scan_shift_part_bad_case,--break-link $(SCAN_SHIFT_PART_CASE))
-	@test "$$(cat $(STAGE_DIR)/scan_shift_part_bad_case/exit_code)" != 0 \
-	  || { echo "FAIL scan-shift-part-bad-case: the simulation passed with a broken link"; exit 1; }
-	@while read -r row; do \
-	  grep -q "^$$row .* FAIL$$" $(STAGE_DIR)/scan_shift_part_bad_case/sim.log \
-	    || { echo "FAIL scan-shift-part-bad-case: chain $$row passed with a broken link"; exit 1; }; \
-	done < $(STAGE_DIR)/scan_shift_part_bad_case/broken_rows.txt
-	@echo "scan-shift-part-bad-case: the broken chain failed, as it must ($$(tr '\n' ',' < $(STAGE_DIR)/scan_shift_part_bad_case/broken_rows.txt))"
+	$(call broken_link_failed,$(STAGE_DIR)/scan_shift_part_bad_case)
 
 # memory test of the bench on the netlist of the whole top
 
