@@ -203,3 +203,13 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,465 and 4,851
+   * - 17: release 1.1, make signoff from a clean checkout of ``e703965``, 67 minutes
+     - ``e703965``
+     - both
+     - make signoff with the release bars from an empty build: PASS at both levels and loads, partition faults 4 of 4, own checks pass
+     - +76.5 and +28.3
+     - 0
+     - +14.5 and +11.6
+     - not read
+     - 0
+     - 2,465 and 4,851

@@ -14,23 +14,27 @@ port and register manual `doc/interface.rst`, the review table
 
 ![routed top, partitions drawn as their abstracts](doc/layout.png)
 
-The picture is the routed top of run 15 (`runs/15_record.rst`).
+The picture is the routed top of run 17 (`runs/17_release.rst`, commit
+`e703965`), byte for byte the picture of run 15.
 
-**Status: release 1.0, commit `f4a72b7`, signed off.** The release run
-(run 16, `runs/16_release.rst`) passed the release bars at both levels,
-with nothing open, from a clean checkout: `make signoff
+**Status: release 1.1, commit `e703965`, signed off.** The release run
+(run 17, `runs/17_release.rst`) built the block from a clean checkout with
+an empty build folder and passed the release bars at both levels, with
+nothing open and faults planted at both levels: `make signoff
 SIGNOFF_WHOLE_FLAGS=--release`, every sign-off run at both loads and every
-check of the project's own, flat timing across the hierarchy included.
-Its figures equal those of run 15 in the table below, which were recorded
-on the same layouts. See "Closed and open".
+check of the project's own, flat timing across the hierarchy included, in
+67 minutes. `make handoff` passed on the same checkout. Its figures equal
+those of run 15 in the table below, which were recorded on the same
+layouts. Release 1.0 (commit `f4a72b7`, run 16) had no fault in the
+partition's configuration. See "Closed and open".
 
 ## Targets and results
 
 Figures name the run (a record in `runs/`) and the commit. Figures that
 involve the banks or the spine macros rest on their typical-only SRAM
-models and are estimates. Runs 15 and 16 are of commit `1a0b922`'s layouts
-(run 15 in the working build, run 16 from a clean checkout); the layouts of
-both are the same files byte for byte.
+models and are estimates. Runs 15, 16 and 17 are of commit `1a0b922`'s
+layouts (run 15 in the working build, runs 16 and 17 from clean
+checkouts); the layouts of all three are the same files byte for byte.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -48,10 +52,12 @@ both are the same files byte for byte.
 | static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15, 16 | met |
 | static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.816% (121.8 mW) | 15 | met |
 | scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 15 | met |
-| scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles | own check `scan-shift`, 15 | met |
+| scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, every clock gate's test enable high, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles, 80 of 80 clock gates | own check `scan-shift`, 17 | met |
+| scan shift of the partition alone, from its own build | as above | 12 of 12 chains, 451 shift cycles, 8 of 8 clock gates | own check `scan-shift-part`, 17 | met |
 | memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist`, 15 | met |
 | four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, 15 | met |
-| faults of this design | each caught | 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 15 | met |
+| faults of this design | each caught | partition 4 of 4 (bank enabled in shift, ungated scan output, scan clock blocked at the clock mux, open test enable); top 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 17 | met |
+| pins on the routing tracks | every signal pin on a track of its layer | 2,347 of 2,347 top pins, 597 of 597 partition pins; only R0 keeps them on the chip's tracks | own check `pin-tracks`, `245855c` on the layouts of run 17 | met in R0 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | 15 | met |
 | coverage | 90% of lines and branches | 100% | 15 | met |
 | cells | about 113,000 placed | partition 17,520 (15,266 synthesized), top 39,502; 109,582 in all | 15 | near plan; the specification now plans the measured size |
@@ -62,7 +68,14 @@ both are the same files byte for byte.
 Closed:
 
 * Both levels pass their whole sign-off runs, both loads, on the layouts
-  of commit `1a0b922` (run 15), and the project's own checks all pass.
+  of commit `1a0b922` (runs 15 and 17), and the project's own checks all
+  pass.
+* Release 1.1 (run 17): both levels' configurations plant faults of this
+  design, four each, and every one is caught. The partition's are caught
+  by a scan shift check of the partition alone, which needs no other
+  level, and the shift checks of both levels now watch every clock gate's
+  test enable, so an open test enable fails whatever its gate's enable
+  does (four of four gates tried, against one of four before).
 * Flat timing across the hierarchy passes every mode and corner. The scan
   ports outside shift mode carry the specification's 4 ns bound at both
   levels, and the top's port budgets count from the top's own registers in
@@ -79,18 +92,17 @@ Closed:
   top's growth by class, and states how pessimistic the drop figures are
   in the bank load (design review rows CR1 to CR5).
 * Hand-off: `make handoff` writes the GDS, netlists, both levels' abstracts
-  and timing views, SPEF, constraints, pin order, scan chain lists and
+  and timing views, SPEF, constraints, pin order, pin tracks by
+  orientation, scan chain lists and
   drop maps with their worst points for both loads.
 
 Open:
 
-* The partition's configuration holds no fault of its own: the hazard of a
-  bank left enabled in shift is planted in the partition's netlist but
-  caught by the scan shift check, which reads both levels and so stands in
-  the top's configuration.
-* The scan-shift check finds a clock gate with an open test enable only
-  where the gate's enable falls while shifting; of four gates tried, one
-  showed it.
+* Only R0 keeps every pin on the chip's tracks. The west and east pins
+  alternate between M4 and M6 and the south pins between M5 and M7, and no
+  mirror axis maps both pitches' tracks onto themselves, so MX, MY and
+  R180 leave one layer's pins at least 8 nm off track (own check
+  `pin-tracks`, integration notes, *Outline and placement*).
 * No drop analysis covers memory test, and the top's timing views cover
   the functional mode only (integration notes, *Known limitations*).
 
@@ -111,7 +123,7 @@ equivalence). `rumur` is needed for `make model` only.
 | `make place-las_part`, `make place-las_top` | synthesis, floorplan, scan and placement of a level |
 | `make final-las_part`, `make final-las_top` | a level to routed DEF and GDS, with its ECO stage |
 | `make signoff` | both levels to GDS, every sign-off run (both loads) and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_WHOLE_FLAGS=--release` runs the release bars |
-| `make handoff` | GDS, netlists, the abstracts and timing models of both levels, SPEF, constraints, pin order, scan chain lists and drop maps in `build/handoff` |
+| `make handoff` | GDS, netlists, the abstracts and timing models of both levels, SPEF, constraints, pin order, pin tracks by orientation, scan chain lists and drop maps in `build/handoff` |
 | `make model` | the protocol models (outside CI) |
 
 `build/` holds every result and is not committed; it may be a link to a
