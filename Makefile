@@ -70,8 +70,8 @@ check-placed-las_part check-placed-las_top: check-placed-%: $(BUILD)/%/placed.de
 
 # sign-off: the partition first, since the top reads its run; each load is a
 # run of its own, and the project's own checks follow. The partition's shift
-# load is a whole run, because the top counts a block's power only from a
-# run that passed.
+# and memory-test loads are whole runs, because the top counts a block's
+# power only from a run that passed.
 # SIGNOFF_FLAGS go to every run (--record renews runs/signoff.csv), and
 # SIGNOFF_WHOLE_FLAGS to the whole runs alone (--release).
 SIGNOFF_FLAGS ?=
@@ -80,10 +80,12 @@ SIGNOFF_WHOLE_FLAGS ?=
 signoff-las_part: final-las_part views-las_part
 	signoff run signoff/las_part.toml $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
 	signoff run signoff/las_part.toml -D load=-shift $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
+	signoff run signoff/las_part.toml -D load=-bist $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
 
 signoff-las_top: signoff-las_part final-las_top
 	signoff run signoff/las_top.toml $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
 	signoff run signoff/las_top.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
+	signoff run signoff/las_top.toml -D load=-bist --only power,ir $(SIGNOFF_FLAGS)
 
 checks: signoff-las_top
 	$(SUBMAKE) scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
@@ -120,6 +122,10 @@ handoff: views-las_top
 	$(call ir_map,las_top,VSS,,2.0)
 	$(call ir_map,las_top,VDD,-shift,2.0)
 	$(call ir_map,las_top,VSS,-shift,2.0)
+	$(call ir_map,las_part,VDD,-bist,0.4)
+	$(call ir_map,las_part,VSS,-bist,0.4)
+	$(call ir_map,las_top,VDD,-bist,2.0)
+	$(call ir_map,las_top,VSS,-bist,2.0)
 	@echo "handoff: views in $(HANDOFF); the drop maps and worst points rest on the typical-only SRAM model and are estimates,"
 	@echo "  and pessimistic: each bank counts the locked 3.0 mW on top of its model's own power (about 5.9 mW in all)"
 

@@ -12,8 +12,9 @@ Figures that rest on the SRAM models are estimates, because the models
 have a typical view only.
 
 The layouts described here are those of run 15, which passed sign-off at
-both levels and both loads and every check of the project's own, flat
-timing across the two levels included.
+both levels under the functional and the shift load and every check of the
+project's own, flat timing across the two levels included. Run 18 added
+the memory-test load on the same layouts.
 
 Hand-off views
 --------------
@@ -45,9 +46,9 @@ final layouts and the sign-off runs.
      - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``), with those of the views and of the layout
    * - ``las_top_pin_order.csv``, ``las_part_pin_order.csv``
      - each port with its edge, order along the edge, layer and position
-   * - ``LEVEL_ir-func_NET.png``, ``LEVEL_ir-shift_NET.png``
-     - static drop maps under the functional and the shift load, red at the level's limit (estimates, pessimistic in the bank load)
-   * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``
+   * - ``LEVEL_ir-func_NET.png``, ``LEVEL_ir-shift_NET.png``, ``LEVEL_ir-bist_NET.png``
+     - static drop maps under the functional, the shift and the memory-test load, red at the level's limit (estimates, pessimistic in the bank load)
+   * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``, ``LEVEL_ir-bist_NET_worst.csv``
      - the 20 worst points of each map, one for each 10 um square (estimates, as the maps)
 
 The constraints source the sign-off command's SDC helper, which defines
@@ -208,7 +209,7 @@ The specification's limit is 3% at 1.25 times the heaviest load, which is
 bumps as ideal sources. The drop in the bumps, the package and the chip's
 grid is not in these figures and has no share of the 2.4%.
 
-.. list-table:: Static drop, run 15 (estimates)
+.. list-table:: Static drop, run 15, memory test run 18 (estimates)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -221,10 +222,17 @@ grid is not in these figures and has no share of the 2.4%.
    * - shift (four phases, random fill)
      - 0.122% at 28.6 mW
      - 0.816% at 121.8 mW
+   * - memory test (all 34 macros under March C- at once)
+     - 0.331% VDD, 0.348% VSS at 55.4 mW
+     - 1.85% VDD, 0.97% VSS at 238.3 mW
 
-The power is per partition and per copy of the top. Both loads count the
+The power is per partition and per copy of the top. Every load counts the
 banks twice (see "Timing and power models"), so these figures are
-pessimistic.
+pessimistic. Memory test draws less power than the functional load at
+both levels, but in the partition its drop is slightly higher (0.348%
+against 0.323%, at the same worst point), with 47.9 of its 55.4 mW in the
+banks. The default schedule runs at most 18 macros together, so it is
+expected to draw less than all 34 at once; it was not analysed.
 
 Clocks
 ------
@@ -661,7 +669,7 @@ Known limitations
    * - TAP
      - The TAP of an embedded block: ``BYPASS``, ``IDCODE`` and the memory-test registers, no boundary-scan register, and ``jtag_tdo`` driven to 0 outside the shift states.
    * - memory test load
-     - No drop analysis covers memory test. The default schedule runs up to 18 macros together, and all at once runs all 34. The saturated functional load already accesses each of the 32 banks about once a cycle (four writes and four reads a cycle in each partition) with the datapath toggling, while memory test accesses each macro at most once a cycle with the datapath idle, so its drop is expected below the functional figure. This is reasoning only and no run has measured it.
+     - Analysed with all 34 macros at once only (run 18). The default schedule runs at most 18 macros together and was not analysed.
    * - timing views
      - The top's Liberty views cover the functional mode only.
    * - parasitics

@@ -478,7 +478,11 @@ currents, so every drop figure and map of either level is pessimistic, by
 up to about 40% where the banks dominate. The limit stays as locked.
 
 The heaviest functional load is both streams saturated with random data;
-the shift load is all four phases running with random fill.
+the shift load is all four phases running with random fill. The
+memory-test load is all 34 macros under March C- at once, the heaviest
+schedule, in a window of 1,984 core cycles that opens 64 cycles after the
+start (``bist_from_ns`` and ``bist_to_ns`` of the testbench's ``mbist``
+run). The same limits apply to all three loads.
 
 Timing budgets
 --------------

@@ -1,4 +1,6 @@
 name,figure,value
+las_part,bench_bist_from_ns,3038
+las_part,bench_bist_to_ns,4909
 las_part,bench_read_latency_cycles,8
 las_part,bench_saturated_from_ns,1952
 las_part,bench_saturated_to_ns,4042
@@ -20,6 +22,31 @@ las_part,setup_slack_ns,0.076533
 las_part,synth_cells,15266
 las_part,timed_endpoints,20988
 las_part,wire_length_um,202048
+las_part-bist,bench_bist_from_ns,3038
+las_part-bist,bench_bist_to_ns,4909
+las_part-bist,bench_read_latency_cycles,8
+las_part-bist,bench_saturated_from_ns,1952
+las_part-bist,bench_saturated_to_ns,4042
+las_part-bist,bench_shift_from_ns,1408
+las_part-bist,bench_shift_to_ns,3898
+las_part-bist,bench_wave_pair_cycles,81
+las_part-bist,bench_wave_read_cycles,64
+las_part-bist,bench_wave_write_cycles,64
+las_part-bist,cell_area_um2,2465.29
+las_part-bist,core_area_um2,10271.3
+las_part-bist,die_area_um2,10501.3
+las_part-bist,excepted_endpoints,48
+las_part-bist,exceptions,11
+las_part-bist,hold_slack_ns,0.014525
+las_part-bist,max_delays_ns,4
+las_part-bist,period_ns,0.943
+las_part-bist,power_mw,55.3579
+las_part-bist,setup_slack_ns,0.076533
+las_part-bist,synth_cells,15266
+las_part-bist,timed_endpoints,20988
+las_part-bist,wire_length_um,202048
+las_part-shift,bench_bist_from_ns,3038
+las_part-shift,bench_bist_to_ns,4909
 las_part-shift,bench_read_latency_cycles,8
 las_part-shift,bench_saturated_from_ns,1952
 las_part-shift,bench_saturated_to_ns,4042
@@ -41,6 +68,8 @@ las_part-shift,setup_slack_ns,0.076533
 las_part-shift,synth_cells,15266
 las_part-shift,timed_endpoints,20988
 las_part-shift,wire_length_um,202048
+las_top,bench_bist_from_ns,3038
+las_top,bench_bist_to_ns,4909
 las_top,bench_read_latency_cycles,8
 las_top,bench_saturated_from_ns,1952
 las_top,bench_saturated_to_ns,4042

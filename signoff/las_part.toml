@@ -68,7 +68,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the floorplan"
 
-# the functional load by default; -D load=-shift gives the shift load
+# the functional load by default; -D load=-shift gives the shift load and
+# -D load=-bist the memory-test load
 [vars]
 load = ""
 

@@ -115,7 +115,8 @@ scheme = "static"
 from = ["scan_in"]
 reason = "the scan inputs reach only scan-in pins, which scan_en held at 0 deselects outside shift mode"
 
-# the functional load by default; -D load=-shift gives the shift load
+# the functional load by default; -D load=-shift gives the shift load and
+# -D load=-bist the memory-test load
 [vars]
 load = ""
 

@@ -51,6 +51,7 @@ checkouts); the layouts of all three are the same files byte for byte.
 | hold buffers | under 8% of cell area | partition 1.00%, top 4.09%, 2.02% in all | own check `metrics`, 15 | met |
 | static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15, 16 | met |
 | static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.816% (121.8 mW) | 15 | met |
+| static drop, memory-test load, all 34 macros at once (estimate) | 0.4% partition, 2.0% top | partition 0.348% (55.4 mW); top 1.85% VDD, 0.97% VSS (238.3 mW) | 18 | met |
 | scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 15 | met |
 | scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, every clock gate's test enable high, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles, 80 of 80 clock gates | own check `scan-shift`, 17 | met |
 | scan shift of the partition alone, from its own build | as above | 12 of 12 chains, 451 shift cycles, 8 of 8 clock gates | own check `scan-shift-part`, 17 | met |
@@ -94,7 +95,8 @@ Closed:
 * Hand-off: `make handoff` writes the GDS, netlists, both levels' abstracts
   and timing views, SPEF, constraints, pin order, pin tracks by
   orientation, scan chain lists and
-  drop maps with their worst points for both loads.
+  drop maps with their worst points for the functional, shift and
+  memory-test loads.
 
 Open:
 
@@ -122,7 +124,7 @@ equivalence). `rumur` is needed for `make model` only.
 | `make bench` | the testbench's twelve runs on the RTL |
 | `make place-las_part`, `make place-las_top` | synthesis, floorplan, scan and placement of a level |
 | `make final-las_part`, `make final-las_top` | a level to routed DEF and GDS, with its ECO stage |
-| `make signoff` | both levels to GDS, every sign-off run (both loads) and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_WHOLE_FLAGS=--release` runs the release bars |
+| `make signoff` | both levels to GDS, every sign-off run (functional, shift and memory-test loads) and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_WHOLE_FLAGS=--release` runs the release bars |
 | `make handoff` | GDS, netlists, the abstracts and timing models of both levels, SPEF, constraints, pin order, pin tracks by orientation, scan chain lists and drop maps in `build/handoff` |
 | `make model` | the protocol models (outside CI) |
 
