@@ -11,7 +11,7 @@ it in both configurations, with mode ``bist`` and the same limits as the
 other loads.
 
 On the layouts of runs 15 and 17 (partition DEF ``064ea9be...``, top DEF
-``faea9c84...``), in the working build at the commit that adds the load,
+``faea9c84...``), in the working build at commit ``d3b302a``, which adds the load,
 the partition's whole run with ``--record`` and the top's power and drop
 run gave::
 

@@ -214,7 +214,7 @@ and the spine macros rest on their typical-only models.
      - 0
      - 2,465 and 4,851
    * - 18: memory-test load, all 34 macros at once, on the layouts of run 17
-     - this row's commit
+     - ``d3b302a``
      - both
      - partition whole run with the memory-test load: PASS (drop 0.348%); top power and drop: PASS (1.85%)
      - +76.5 and not run
