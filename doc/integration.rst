@@ -14,7 +14,9 @@ have a typical view only.
 The layouts described here are those of run 15, which passed sign-off at
 both levels under the functional and the shift load and every check of the
 project's own, flat timing across the two levels included. Run 18 added
-the memory-test load on the same layouts.
+the memory-test load on the same layouts, and run 19, the release run of
+release 1.2 from a clean checkout, rebuilt them byte for byte and passed
+under all three loads.
 
 Hand-off views
 --------------

@@ -89,4 +89,5 @@ on RTL and netlist with three seeds each. ``make handoff`` then passed on
 the same checkout (38 files in ``build/handoff``). Drop and power figures
 rest on the typical-only SRAM models and are estimates.
 
-Not run here: the pin tracks check, which came after this commit.
+Not run here: the pin tracks check, which came after this commit (it
+passed in run 19).

@@ -223,3 +223,13 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,465 and 4,851
+   * - 19: release 1.2, make signoff from a clean checkout of ``35124d7``, 83 minutes
+     - ``35124d7``
+     - both
+     - make signoff with the release bars from an empty build, three loads: PASS at both levels, own checks pass
+     - +76.5 and +28.3
+     - 0
+     - +14.5 and +11.6
+     - not read
+     - 0
+     - 2,465 and 4,851

@@ -14,27 +14,28 @@ port and register manual `doc/interface.rst`, the review table
 
 ![routed top, partitions drawn as their abstracts](doc/layout.png)
 
-The picture is the routed top of run 17 (`runs/17_release.rst`, commit
-`e703965`), byte for byte the picture of run 15.
+The picture is the routed top of run 19 (`runs/19_release.rst`, commit
+`35124d7`), byte for byte the picture of runs 15 and 17.
 
-**Status: release 1.1, commit `e703965`, signed off.** The release run
-(run 17, `runs/17_release.rst`) built the block from a clean checkout with
+**Status: release 1.2, commit `35124d7`, signed off.** The release run
+(run 19, `runs/19_release.rst`) built the block from a clean checkout with
 an empty build folder and passed the release bars at both levels, with
-nothing open and faults planted at both levels: `make signoff
-SIGNOFF_WHOLE_FLAGS=--release`, every sign-off run at both loads and every
-check of the project's own, flat timing across the hierarchy included, in
-67 minutes. `make handoff` passed on the same checkout. Its figures equal
-those of run 15 in the table below, which were recorded on the same
-layouts. Release 1.0 (commit `f4a72b7`, run 16) had no fault in the
-partition's configuration. See "Closed and open".
+nothing open and four faults planted at each level: `make signoff
+SIGNOFF_WHOLE_FLAGS=--release`, every sign-off run under the functional,
+shift and memory-test loads and every check of the project's own, flat
+timing across the hierarchy included, in 83 minutes. `make handoff` passed
+on the same checkout. Its figures equal those in the table below, which
+were recorded on the same layouts. Release 1.1 (commit `e703965`, run 17)
+had no memory-test load, and release 1.0 (commit `f4a72b7`, run 16) no
+fault in the partition's configuration. See "Closed and open".
 
 ## Targets and results
 
 Figures name the run (a record in `runs/`) and the commit. Figures that
 involve the banks or the spine macros rest on their typical-only SRAM
-models and are estimates. Runs 15, 16 and 17 are of commit `1a0b922`'s
-layouts (run 15 in the working build, runs 16 and 17 from clean
-checkouts); the layouts of all three are the same files byte for byte.
+models and are estimates. Runs 15 to 19 are of commit `1a0b922`'s layouts
+(runs 15 and 18 in the working build, runs 16, 17 and 19 from clean
+checkouts); the layouts of all five are the same files byte for byte.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -57,8 +58,8 @@ checkouts); the layouts of all three are the same files byte for byte.
 | scan shift of the partition alone, from its own build | as above | 12 of 12 chains, 451 shift cycles, 8 of 8 clock gates | own check `scan-shift-part`, 17 | met |
 | memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist`, 15 | met |
 | four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, 15 | met |
-| faults of this design | each caught | partition 4 of 4 (bank enabled in shift, ungated scan output, scan clock blocked at the clock mux, open test enable); top 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 17 | met |
-| pins on the routing tracks | every signal pin on a track of its layer | 2,347 of 2,347 top pins, 597 of 597 partition pins; only R0 keeps them on the chip's tracks | own check `pin-tracks`, `245855c` on the layouts of run 17 | met in R0 |
+| faults of this design | each caught | partition 4 of 4 (bank enabled in shift, ungated scan output, scan clock blocked at the clock mux, open test enable); top 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 19 | met |
+| pins on the routing tracks | every signal pin on a track of its layer | 2,347 of 2,347 top pins, 597 of 597 partition pins; only R0 keeps them on the chip's tracks | own check `pin-tracks`, 19 | met in R0 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | 15 | met |
 | coverage | 90% of lines and branches | 100% | 15 | met |
 | cells | about 113,000 placed | partition 17,520 (15,266 synthesized), top 39,502; 109,582 in all | 15 | near plan; the specification now plans the measured size |
@@ -68,9 +69,12 @@ checkouts); the layouts of all three are the same files byte for byte.
 
 Closed:
 
-* Both levels pass their whole sign-off runs, both loads, on the layouts
-  of commit `1a0b922` (runs 15 and 17), and the project's own checks all
-  pass.
+* Both levels pass their whole sign-off runs under the functional, shift
+  and memory-test loads on the layouts of commit `1a0b922` (run 19), and
+  the project's own checks all pass.
+* Release 1.2 (run 19): the memory-test load, every macro under March C-
+  at once, is analysed at both levels and meets the drop limits
+  (partition 0.348%, top 1.85%, estimates; `runs/18_memory_test_load.rst`).
 * Release 1.1 (run 17): both levels' configurations plant faults of this
   design, four each, and every one is caught. The partition's are caught
   by a scan shift check of the partition alone, which needs no other
@@ -105,8 +109,9 @@ Open:
   mirror axis maps both pitches' tracks onto themselves, so MX, MY and
   R180 leave one layer's pins at least 8 nm off track (own check
   `pin-tracks`, integration notes, *Outline and placement*).
-* No drop analysis covers memory test, and the top's timing views cover
-  the functional mode only (integration notes, *Known limitations*).
+* The memory-test drop covers all macros at once only, not the default
+  schedule, and the top's timing views cover the functional mode only
+  (integration notes, *Known limitations*).
 
 RTL freeze: declared at `f4130f5`. Later RTL changes need a reason from a report, a review or a failing test.
 
