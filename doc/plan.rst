@@ -250,7 +250,7 @@ Read pipeline
      - descriptor macro address (the handle)
    * - R3
      - 3
-     - spine, centre
+     - spine, west half, at the page-table macro
      - page-table macro address (descriptor base plus wave)
    * - R4
      - 4
@@ -339,7 +339,7 @@ The core clock enters on the south edge at the channel between partitions 2
 and 3 and rises to the spine centre, where a balanced trunk feeds the four
 partitions' clock pins at their inner ends and the register banks at the
 west and east ends. The port registers at each end hang on one subtree each,
-so that they stay within 5% of the period (or 30 ps) of their mean arrival.
+so that they stay within 47 ps (5% of the period) of their mean arrival.
 The two top macros are clocked from the register tree.
 
 The top's registers are balanced against the partitions' registers, not
@@ -415,12 +415,13 @@ The top is a rectangle with the partitions 2 x 2 around a horizontal spine
 that spans the die. Partition 0 is the north-west copy in R0, partition 1
 north-east in MY, partition 2 south-west in MX and partition 3 south-east in
 R180, so every partition's pins face the spine and its inner end faces the
-centre, where the two top macros and the allocator sit. The page-table macro
-stands upright against the spine's north edge and the descriptor macro
-against its south edge, so M4 stays free over most of the spine's height at
-the centre. The write port's pins are on the west end of the spine and the
-read port's on the east end, on M4 and M6. The register, test, clock and
-reset pins lie on the south edge at the channel between partitions 2 and 3.
+centre, where the descriptor macro, the allocator and the clock muxes sit.
+The descriptor macro stands against the spine's south edge at the centre.
+The page-table macro stands upright, halfway up the spine, in the west half
+of the spine, with its pins facing the centre (see Spine below). The write
+port's pins are on the west end of the spine and the read port's on the
+east end, on M4 and M6. The register, test, clock and reset pins lie on the
+south edge at the channel between partitions 2 and 3.
 
 Partition. The eight banks stand in one row along the edge away from the
 spine as four mirrored pairs (MY and R0) whose pin edges face a channel of
@@ -433,13 +434,88 @@ area less the macros) is 54% after routing. The height follows from the
 routed cell area. The first full pass (2,515 um2) gave 239 rows, and at
 the smaller cell area of run 14 (2,461 um2, after the SLVT tree and the
 ECO's trimming) these held 53.4%, so the partition has 238 rows and is
-160.056 x 65.61 um. The top is then 330.12 x 207.36 um.
+160.056 x 65.61 um. With the spine below, the top is 330.12 x 192.78 um
+(63,641 um2).
 
-Spine. At its middle the spine carries 512 write bits to the east
-partitions, 512 read bits from the west ones and control, about 1,100
-horizontal wires on M2, M4 and M6. It is about 76 um high so that these
-fit beside the page-table macro, which blocks M1 to M4 over 42 um of its
-height. The channel between west and east partitions is 10 um (at most 12).
+Spine. The spine is 61.56 um (228 rows of 0.27 um) high, and every limit on
+its height is taken in turn below. Through release 1.2 it was 76.14 um,
+because the page-table macro stood at the centre; the figures of the
+through traffic are from the routed top of release 1.2 (run 19), counted
+as the nets that cross a vertical cut through the spine.
+
+- Port edges. The read port has 1,062 pins on the east end and the write
+  port 1,058 on the west end, on M4 (pitch 0.048 um) and M6 (0.064 um),
+  1 um in from the spine's edges. With the pins at least two tracks apart
+  on both layers, an edge takes 1 / 0.096 + 1 / 0.128 = 18.23 pins per um,
+  so 1,062 pins need 58.26 um and the spine at least 60.26 um: 224 rows
+  (60.48 um). This is the limit that binds. Each layer takes a share of an
+  edge's pins in proportion to its tracks there (607 on M4 and 455 on M6 at
+  the east end), so that both stand equally far apart, and with 228 rows
+  the pins are 2 to 3 tracks apart. About one M6 pin in seven lies in line
+  with one of the spine's M6 straps (68 of 453 at the west end). The core
+  and its straps begin 1.08 to 1.32 um inside the die edge, and the router
+  moves those wires to a free track in that gap.
+- Horizontal tracks. The top routes horizontally only in the spine, on
+  M2, M4 and M6. Per um of height M2 has 22.2 tracks (seven in each row of
+  0.27 um, one of them on the rail), M4 20.8, and M6 15.6, less the 14%
+  under the spine's straps (13.4): 1,368, 1,282 and 825 tracks, 3,475 over
+  the spine. The through traffic is 512 write bits to the east partitions,
+  512 read bits from the west ones and control: in run 19, 1,083 to 1,240
+  nets cross the spine anywhere between x = 5 and 135 um and between 230
+  and 325 um, 31 to 36% of the new spine's tracks, and up to 1,800 between
+  150 and 210 um, where the partitions' control pins, the allocator, the
+  scoreboard, the register port and the clock muxes add local wiring.
+- Macros at the centre. The page-table macro (8.36 x 42 um) blocks M1 to
+  M4 over 44 um of height with its keep-outs, and the descriptor macro
+  (14.63 x 6 um, 2 um off the south edge for the pin access under its ends)
+  over 9 um. Both at the centre, as through release 1.2, would leave M2 and
+  M4 over only 9.5 um: 410 tracks there and 825 on M6, 1,235 for 1,500 to
+  1,800 nets. That placement set the old height; in a spine of 61.56 um it
+  overflows (run 20).
+- Page-table macro in the west half. It stands upright with its centre at
+  x = 125 um (``LAS_PAGE_TABLE_X``), halfway up the spine, mirrored (MY)
+  so that its pins face the centre. There 1,083 to 1,129 nets pass: over
+  the macro on M6 (825 tracks) and in the two bands of rows beside it,
+  8.75 and 8.81 um high, on M2 and M4 (756 tracks), 1,581 tracks in all,
+  71% used. No partition pin lies over it, since it touches neither edge,
+  and the page-table's own wires run east to the centre. At the centre,
+  with only the descriptor macro, M2 and M4 remain over 52.5 um, 3,088
+  tracks for up to 1,800 nets (58%).
+- Page-table column. The bands beside the page-table macro are the second
+  limit, and about as tight as the pins. At 224 rows, the pins' minimum,
+  the bands are 8.2 um each (709 tracks on M2 and M4, 1,519 with M6, 74%
+  used), and global routing's first pass ended with a total overflow of
+  3,631, nearly all in the macro's column (run 22). At 228 rows it ended
+  with 82, and the detailed route was clean (run 21).
+- Read path. The descriptor macro stays at the centre, so R2 keeps its
+  place, and R3, the page-table macro's address, moves with the macro. The
+  path from the descriptor's output through the base-plus-wave adder to
+  that address grows from about 55 to 72 um. The page-table macro's data
+  (the 3-bit physical page) leaves its pins near its south end at
+  x = 129.2 um for the partitions' ``rd_page`` pins at their inner ends,
+  about 34, 75, 57 and 98 um away (south-west, north-west, south-east and
+  north-east copy) against 24, 66, 33 and 75 um before. In run 19 every
+  path through either macro had more than 100 ps of slack at SS (flat
+  timing, no path of their classes within 100 ps of failing), and 24 um
+  more of buffered wire costs about 20 ps. The partition's budgets stay as
+  signed off, and the top's sign-off and flat timing time these paths.
+- Supply drop. The grid keeps its layers and pitches. The die keeps 7 bump
+  columns and 4 bump rows, centred at y = 96.39 um, so the rows stand at
+  y = 21.39, 71.39, 121.39 and 171.39 um: the outer rows 21.4 um in from
+  the outer edges, over the middle of the 42 um banks (28.7 um in
+  before), and both inner rows over the spine. The placed design's
+  estimate (``make ir-las_top``, before the clock tree) fell from 0.77% on
+  VDD and 1.12% on VSS to 0.77% and 1.00%, away from the clock roots
+  (runs 19 and 21).
+- Channel. The channel between the west and east partitions stays
+  10.008 um (at most 12). Its 227 south pins take 69% of the 329 M5 and M7
+  tracks between 0.5 um margins. At about 7.3 um they would take every
+  track, with none spare at the edge, for a saving of about 500 um2, and
+  that is not taken.
+
+The spine's height is thus 228 rows, four more than the pins need, for
+the wires that pass the page-table macro. The die is 330.12 x 192.78 um,
+63,641 um2, 7.0% below release 1.2's 68,454 um2.
 
 Power grid and IR drop
 ----------------------
@@ -475,7 +551,8 @@ follow from this specification, and the top's 265.7 mW where about
 173 mW would (run 12). In shift the banks are disabled but still count
 3.0 mW each (28.6 mW for a partition). Static drop is linear in the load
 currents, so every drop figure and map of either level is pessimistic, by
-up to about 40% where the banks dominate. The limit stays as locked.
+about 40% over a partition and up to about half at a bank. The limit stays
+as locked.
 
 The heaviest functional load is both streams saturated with random data;
 the shift load is all four phases running with random fill. The

@@ -270,6 +270,23 @@ $(foreach level,las_part las_top,$(eval $(call congestion_targets,$(level))))
 
 las_top_GDS_IMPORTS = $(PART_GDS)
 
+# Worst paths by class and clock arrivals of a level after global routing,
+# with the estimates of the global routes, one corner a session.
+define classes_targets
+.PHONY: classes-$(1)
+classes-$(1): $(BUILD_DIR)/$(1)/classes.rpt
+
+$(BUILD_DIR)/$(1)/classes.rpt: $(BUILD_DIR)/$(1)/steps/5_1_grt.def $(FLOW_DIR)/common/report_classes.tcl \
+    $(PROJECT_DIR)/scripts/timing_classes.tcl
+	$$($(1)_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/report_classes.tcl RUN_LOG_NAME_STEM=classes_slow \
+	  PROJECT_DIR=$(PROJECT_DIR) REPORT_FILE=$$(abspath $$@).slow
+	$$($(1)_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/report_classes.tcl RUN_LOG_NAME_STEM=classes_fast \
+	  PROJECT_DIR=$(PROJECT_DIR) REPORT_FILE=$$(abspath $$@).fast
+	cat $$@.slow $$@.fast > $$@
+endef
+
+$(foreach level,las_part las_top,$(eval $(call classes_targets,$(level))))
+
 # Views of the routed partition for the top and sign-off: the LEF abstract
 # and one Liberty model a corner, each corner in its own session, from
 # constraints with both clocks live and no driving cells.

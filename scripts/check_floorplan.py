@@ -216,18 +216,24 @@ def check_top_floorplan(report, design, sizes, classes, settings):
         report.check("spine", all(abs(s - (spine_top - spine_bottom)) < 0.01 for s in spine),
                      f"spine of {[round(s, 3) for s in spine]} um between the partition pairs")
     centre = (channel_left + channel_right) / 2
-    # the descriptor macro stands off its edge by the gap that reaches the pins under its ends
-    for master, edge, label, gap in (("fakeram7_256x32", spine_top, "page-table macro", 0.1),
-                                     ("fakeram7_64x28", spine_bottom, "descriptor macro", 2.5)):
+    # the page-table macro stands halfway up the spine at its own place along it,
+    # mirrored so that its pins face the centre; the descriptor macro stands at the
+    # centre, off the south edge by the gap that reaches the pins under its ends
+    page_table_x = float(settings["LAS_PAGE_TABLE_X"])
+    middle = (spine_bottom + spine_top) / 2
+    for master, label, orient, where in (
+            ("fakeram7_256x32", "page-table macro", "MY",
+             lambda box: abs((box[0] + box[2]) / 2 - page_table_x) < 0.1 and abs((box[1] + box[3]) / 2 - middle) < 0.1),
+            ("fakeram7_64x28", "descriptor macro", "R0",
+             lambda box: abs(box[1] - spine_bottom) < 2.5 and abs((box[0] + box[2]) / 2 - centre) < 0.1)):
         found = [name for name in boxes if design.components[name][0] == master]
         if len(found) != 1:
             report.check(label, False, f"{len(found)} found")
             continue
         box = boxes[found[0]]
-        against = min(abs(box[3] - edge), abs(box[1] - edge)) < gap
-        report.check(label, ORIENTATIONS.get(design.components[found[0]][3]) == "R0" and against
-                     and abs((box[0] + box[2]) / 2 - centre) < 0.1,
-                     f"{found[0]} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), upright against the spine edge at the centre")
+        report.check(label, ORIENTATIONS.get(design.components[found[0]][3]) == orient and where(box)
+                     and spine_bottom <= box[1] and box[3] <= spine_top,
+                     f"{found[0]} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) in {orient}")
 
     x_min, y_min, x_max, y_max = design.die
     sides = {"wr_": ("west", lambda x, y: abs(x - x_min) < 0.5 and spine_bottom < y < spine_top, ["M4", "M6"]),

@@ -150,3 +150,8 @@ build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g
 command = "make -f scripts/checks.mk scan-shift"
 says = "times in shift"
 needs = ["build/las_top/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
+
+# area: the spine shortened to what its port pins need, below the locked outline
+[[goal]]
+figure = "die_area_um2"
+max = 64000

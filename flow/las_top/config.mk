@@ -28,17 +28,22 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
 # floorplan
 #
 # Two partitions side by side with a channel of about 10 um, and a spine of
-# 76.14 um (282 rows) between the north and south pairs:
+# 61.56 um (228 rows) between the north and south pairs:
 #   width  = 2 * 160.056 + 10.008 = 330.12 um
-#   height = 2 * 65.61 + 76.14 = 207.36 um
-# The channel is 10.008 um so that the east copies start on a multiple of
-# the M5 pitch (0.048 um); mirrored, their M5 pins then fall on the top's
-# tracks. The core stands 1.08 um inside the die, so that the grid ends
-# short of the pins on the die edge.
-export DIE_AREA = 0 0 330.12 207.36
-export CORE_AREA = 1.08 1.08 329.04 206.28
-export LAS_SPINE = 65.61 141.75
+#   height = 2 * 65.61 + 61.56 = 192.78 um
+# The spine's height follows from the port edges: 1,062 read pins at least
+# two tracks apart on M4 and M6 need 58.25 um, 224 rows with the margins;
+# the plan's floorplan section derives it. The channel is 10.008 um so that
+# the east copies start on a multiple of the M5 pitch (0.048 um); mirrored,
+# their M5 pins then fall on the top's tracks. The core stands 1.08 um
+# inside the die, so that the grid ends short of the pins on the die edge.
+export DIE_AREA = 0 0 330.12 192.78
+export CORE_AREA = 1.08 1.08 329.04 191.70
+export LAS_SPINE = 65.61 127.17
 export LAS_CHANNEL = 160.056 170.064
+# centre of the page-table macro along the spine, in the west half where only
+# the through traffic passes
+export LAS_PAGE_TABLE_X = 125.0
 
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

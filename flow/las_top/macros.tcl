@@ -56,22 +56,29 @@ foreach {index where} $placements {
   }
 }
 
-# Page-table macro upright against the spine's north edge and descriptor
-# macro against its south edge, both centred on the channel, so that M4
-# stays free over most of the spine's height at the centre.
+# The page-table macro blocks M1 to M4 over 42 um of the spine's height, so
+# it stands where only the through traffic passes (LAS_PAGE_TABLE_X), away
+# from the centre, where that traffic meets the partitions' control pins,
+# the allocator and the clock muxes. It stands upright, halfway up the
+# spine, so that the horizontal wires pass it on M6 over it and on M2 and M4
+# in the two bands of rows beside it, and no partition pin lies over it. It
+# is mirrored (MY), so that its pins face the centre.
 set page_table [instance_of_master fakeram7_256x32]
 set descriptor [instance_of_master fakeram7_64x28]
 if { [llength $page_table] != 1 || [llength $descriptor] != 1 } {
   utl::error FLW 954 "expected one page-table and one descriptor macro"
 }
 # Their pins fall on M4 tracks when the origin is on a multiple of the M4
-# pitch, which is rounded towards the spine's inside.
+# pitch.
 set m4_pitch 0.048
 set width [ord::dbu_to_microns [[$page_table getMaster] getWidth]]
 set height [ord::dbu_to_microns [[$page_table getMaster] getHeight]]
-set y [expr { floor(($spine_top - $height) / $m4_pitch) * $m4_pitch }]
-place_macro -macro_name [$page_table getName] \
-  -location [list [expr { $centre - $width / 2 }] $y] -orientation R0 -exact
+set y [expr { floor(($spine_bottom + $spine_top - $height) / 2 / $m4_pitch) * $m4_pitch }]
+set x [expr { $::env(LAS_PAGE_TABLE_X) - $width / 2 }]
+if { $x - $::env(MACRO_ROWS_HALO_X) < $die_left || $x + $width > $channel_left } {
+  utl::error FLW 957 "page-table macro at $x um leaves the west half of the spine"
+}
+place_macro -macro_name [$page_table getName] -location [list $x $y] -orientation MY -exact
 $page_table setPlacementStatus LOCKED
 
 # The descriptor macro is wider than the channel, so its ends stand over the
