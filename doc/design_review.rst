@@ -6,8 +6,11 @@ the plan or the specification took and the test or run that covers it. Rows
 DR1 to DR10 come from the review of the plan before design work, SR1 to SR5
 from a second review of the plan, M1 to M4 from the protocol models
 (``make model``), whose runs and counterexamples are recorded in the run
-record *Protocol models*, and CR1 to CR5 from reading the landed design at
-closure (run records 12 and 13). Bench runs are named by their ``+test`` argument.
+record *Protocol models*, CR1 to CR5 from reading the landed design at
+closure (run records 12 and 13), and FR1 to FR7 from the review of the
+revised floorplan of release 1.3 (a spine of 61.56 um with the page-table
+macro in its west half), given only the requirements and the revised
+specification. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +262,63 @@ closure (run records 12 and 13). Bench runs are named by their ``+test`` argumen
        integration notes and each drop figure state that the bank load is
        pessimistic and by how much.
      - Sign-off ``power`` and ``ir`` at both levels, both loads
+   * - FR1
+     - serious
+     - The port pins were counted on every M6 track, but the spine's M6
+       straps (a pair each 5.4 um) cover about 14% of them, also at the
+       port ends. On the free M6 tracks and every M4 track, two tracks
+       apart, 59.56 um hold 1,018 to 1,021 pins, short of the 1,062 read
+       pins by about 40, which would need 238 rows.
+     - No change to the outline. The straps and the core begin 1.08 to
+       1.32 um inside the die edge, and the router takes a pin in line with
+       a strap (68 of 453 M6 pins at the west end) to a free track in that
+       gap. The specification says so, and that the bands beside the
+       page-table macro, not the pins, set the last four rows.
+     - Run 21 (detailed route without violations), sign-off ``drc`` and
+       ``routing`` at the top, run 23
+   * - FR2
+     - minor
+     - M2 was counted at 24.1 tracks per um. The kit has seven M2 tracks in
+       each 0.27 um row, one of them on the rail, which leaves 22.2 per um:
+       3,475 tracks over the spine, not 3,590, and 71% used beside the
+       page-table macro, not 70%.
+     - Figures corrected in the specification (*Floorplan*, *Spine*).
+     - Run 21 (global route), run 22 (the bands at 224 rows)
+   * - FR3
+     - minor
+     - The read pipeline still put R3 at the spine centre, and the path from
+       the descriptor's output through the adder to the page-table address
+       grows from about 55 to 72 um.
+     - R3 placed at the page-table macro in the stage table, and the path's
+       length stated.
+     - Worst paths by class after global routing (run 21), sign-off
+       ``slack`` at the top and own check ``flat-timing`` (run 23)
+   * - FR4
+     - minor
+     - The page-table data's lengths to the partitions' ``rd_page`` pins
+       (24 and 47 um) counted only the horizontal run. With the vertical run
+       they are about 34, 75, 57 and 98 um to the four copies, up to 24 um
+       more than before.
+     - Lengths corrected in the specification. The partition's budget on
+       ``rd_page`` stays, and the top's paths to it are timed against it.
+     - Sign-off ``slack`` at the top, own checks ``flat-timing`` and
+       ``views-vs-flat`` (run 23)
+   * - FR5
+     - minor
+     - The channel's 227 south pins were said to fill every M5 and M7 track,
+       but 10.008 um holds 329 such tracks between the margins (69% used).
+     - Text corrected: they would fill every track only at about 7.3 um.
+     - Floorplan check, pin-tracks check
+   * - FR6
+     - minor
+     - The drop's pessimism was put at up to about 40% where the banks
+       dominate, but at a bank 3.0 mW of 5.9 mW is about half.
+     - Text corrected: about 40% over a partition, up to about half at a
+       bank.
+     - Sign-off ``power`` and ``ir`` at both levels
+   * - FR7
+     - minor
+     - The port registers' clock bound read 5% of the period or 30 ps,
+       which differ (47 ps against 30 ps).
+     - Text corrected to 47 ps, the bound that sign-off applies.
+     - Sign-off ``clocks`` (port skew, at most 0.04715 ns)

@@ -29,6 +29,14 @@ were recorded on the same layouts. Release 1.1 (commit `e703965`, run 17)
 had no memory-test load, and release 1.0 (commit `f4a72b7`, run 16) no
 fault in the partition's configuration. See "Closed and open".
 
+**Main is ahead of the release and not yet signed off.** From commit
+`d5757a5` the top has a new outline for area (spine of 61.56 um, die
+330.12 x 192.78 um, 63,641 um2, the page-table macro in the spine's west
+half; runs 20 to 22). Until that outline passes `make signoff`, the
+signed-off design is release 1.2 at commit `35124d7`, whose checkout still
+builds it, and every figure in the table below is of release 1.2's
+layouts.
+
 ## Targets and results
 
 Figures name the run (a record in `runs/`) and the commit. Figures that
