@@ -70,7 +70,7 @@ Outline and placement
    * - item
      - value
    * - outline
-     - 330.12 x 207.36 um, origin at the lower-left corner in R0
+     - 330.12 x 192.78 um (63,641 um2), origin at the lower-left corner in R0
    * - core area
      - 1.08 um inside the outline on each side
    * - signal routing
@@ -94,9 +94,9 @@ keep its cells back from the outline by whatever its spacing rules
 require.
 
 Every signal pin is centred on a track of its layer: the west and east
-pins alternate between M4 (pitch 0.048 um, offset 0.012 um) and M6 (pitch
-0.064 um, offset 0.016 um), and the south pins between M5 and M7 with the
-same pitches and offsets. With the chip's tracks at the kit's offsets from
+pins lie on M4 (pitch 0.048 um, offset 0.012 um) and M6 (pitch 0.064 um,
+offset 0.016 um), and the south pins on M5 and M7 with the same pitches
+and offsets. With the chip's tracks at the kit's offsets from
 the chip's origin, R0 keeps every pin on a track when the block's origin
 lies on a multiple of 0.192 um in x and in y. No mirrored placement does.
 Mirroring across a vertical axis maps the M5 tracks onto themselves only
@@ -137,13 +137,13 @@ edge, layer and position.
      - 1,058
      - west
      - M4, M6
-     - y = 66.9 to 141.0 um. From the south: lanes 15 to 8, the handshake and beat fields, lanes 7 to 0, each lane's mask bit ahead of its data
+     - y = 66.6 to 126.2 um. From the south: lanes 15 to 8, the handshake and beat fields, lanes 7 to 0, each lane's mask bit ahead of its data
    * - read port
      - ``rd_*``, ``rd_resp_*``, ``rd_launch_*``
      - 1,062
      - east
      - M4, M6
-     - y = 66.9 to 141.0 um. From the south: ``rd_resp_data[1023:512]`` (vertex B), the request, response-valid and launch fields (y = 102.7 to 105.2 um), ``rd_resp_data[511:0]`` (vertex A)
+     - y = 66.6 to 126.2 um. From the south: ``rd_resp_data[1023:512]`` (vertex B), the request, response-valid and launch fields (y = 95.4 to 97.4 um), ``rd_resp_data[511:0]`` (vertex A)
    * - register port
      - ``reg_*`` except ``reg_clk`` and ``reg_rst_n``
      - 76
@@ -169,8 +169,11 @@ edge, layer and position.
      - ``scan_in`` on M7, ``scan_out`` on M5
      - x = 164.1 to 169.5 um, each ``scan_in[i]`` beside its ``scan_out[i]``
 
-The layers alternate from pin to pin within each group. The south pins
-stand in the channel between partitions 2 and 3 (x = 160.06 to 170.06 um).
+The west and east pins take M4 and M6 in proportion to the layers'
+tracks (605 and 453 at the west end, 607 and 455 at the east end), in one
+order from south to north over both layers, at least two tracks apart on
+each. The south pins alternate between M5 and M7 from pin to pin and stand
+in the channel between partitions 2 and 3 (x = 160.06 to 170.06 um).
 
 Supply and bumps
 ----------------
@@ -192,11 +195,11 @@ columns that alternate VDD and VSS from the west
      - pads
    * - VDD
      - 15.06, 115.06, 215.06, 315.06 um
-     - 28.68, 78.68, 128.68, 178.68 um
+     - 21.39, 71.39, 121.39, 171.39 um
      - 16
    * - VSS
      - 65.06, 165.06, 265.06 um
-     - 28.68, 78.68, 128.68, 178.68 um
+     - 21.39, 71.39, 121.39, 171.39 um
      - 12
 
 Each pad is fed at 16 points, four on each strap beneath it, at 2 um and

@@ -78,17 +78,17 @@ las_top,bench_shift_to_ns,3898
 las_top,bench_wave_pair_cycles,81
 las_top,bench_wave_read_cycles,64
 las_top,bench_wave_write_cycles,64
-las_top,cell_area_um2,4851.39
-las_top,core_area_um2,24615.3
-las_top,die_area_um2,68453.7
+las_top,cell_area_um2,4944.79
+las_top,core_area_um2,20188.1
+las_top,die_area_um2,63640.5
 las_top,excepted_endpoints,968
 las_top,exceptions,27
-las_top,hold_slack_ns,0.011649
+las_top,hold_slack_ns,0.012643
 las_top,max_delays_ns,4.943
 las_top,period_ns,0.943
-las_top,power_mw,265.287
-las_top,setup_slack_ns,0.028276
+las_top,power_mw,265.317
+las_top,setup_slack_ns,0.035634
 las_top,synth_cells,17038
 las_top,timed_endpoints,46762
-las_top,wire_length_um,626507
+las_top,wire_length_um,595370
 las_top-shift,power_mw,121.786

@@ -233,3 +233,43 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,465 and 4,851
+   * - 20: spine of 228 rows with both macros at the centre, as in release 1.2
+     - ``d5757a5``, macros as ``35124d7``
+     - las_top
+     - global route, stopped with congestion (GRT-0116)
+     - not timed
+     - not timed
+     - not timed
+     - 2,570 gcells (9,888)
+     - not routed
+     - 4,073 (at the tree)
+   * - 21: spine of 228 rows, page-table macro in the west half
+     - ``d5757a5``
+     - las_top
+     - final layout
+     - +31.5 est.
+     - 0 est.
+     - +15.8 est.
+     - 67 gcells (82)
+     - 0
+     - 5,007
+   * - 22: spine of 224 rows, page-table macro in the west half
+     - ``d5757a5``, 224 rows
+     - las_top
+     - global route, stopped there
+     - +6.0 est.
+     - 0 est.
+     - +10.1 est.
+     - 1,597 gcells (3,631)
+     - not routed
+     - 4,994
+   * - 23: sign-off of run 21's layout, top whole run recorded, shift and memory-test drop, own checks
+     - ``d5757a5``
+     - las_top
+     - whole sign-off: PASS (die-area goal met), own checks pass
+     - +35.6
+     - 0
+     - +12.6
+     - 67 gcells (82)
+     - 0
+     - 4,945
