@@ -11,12 +11,12 @@ this page name the run that made them (the records are in ``runs/``).
 Figures that rest on the SRAM models are estimates, because the models
 have a typical view only.
 
-The layouts described here are those of run 15, which passed sign-off at
-both levels under the functional and the shift load and every check of the
-project's own, flat timing across the two levels included. Run 18 added
-the memory-test load on the same layouts, and run 19, the release run of
-release 1.2 from a clean checkout, rebuilt them byte for byte and passed
-under all three loads.
+The layouts described here are those of release 1.3: the partition of
+run 15, unchanged since, and the top of run 23, whose spine is 61.56 um
+high. Run 23 passed the top's sign-off under the functional, shift and
+memory-test loads and every check of the project's own, and run 24, the
+release run of release 1.3 from a clean checkout, rebuilt both layouts
+byte for byte and passed at both levels under all three loads.
 
 Hand-off views
 --------------
@@ -39,7 +39,7 @@ final layouts and the sign-off runs.
    * - ``las_part.lef``
      - the partition's abstract, with M6 supply pins in pieces of about 10 um
    * - ``las_part_slow.lib``, ``las_part_fast.lib``, ``las_part_typical.lib``
-     - the partition's timing model, one corner each, with the arcs of all modes. Checked against flat timing at each partition pin (own check ``views-vs-flat``): on the layouts of run 13 the views give at most 8.4 ps more slack and 19.2 ps less than flat, at SS and FF, over the 2,232 pins with clocked paths
+     - the partition's timing model, one corner each, with the arcs of all modes. Checked against flat timing at each partition pin (own check ``views-vs-flat``): on the layouts of run 24 the views give at most 7.4 ps more slack and 15.1 ps less than flat, at SS and FF, over the 2,232 pins with clocked paths
    * - ``las_top.v``, ``las_part.v``
      - final netlists with scan
    * - ``las_top_{SS,TT,FF}.spef``, ``las_part_{SS,TT,FF}.spef``
@@ -214,7 +214,7 @@ The specification's limit is 3% at 1.25 times the heaviest load, which is
 bumps as ideal sources. The drop in the bumps, the package and the chip's
 grid is not in these figures and has no share of the 2.4%.
 
-.. list-table:: Static drop, run 15, memory test run 18 (estimates)
+.. list-table:: Static drop, partition runs 15 and 18, top run 23 (estimates)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -223,13 +223,13 @@ grid is not in these figures and has no share of the 2.4%.
      - las_top, limit 2.0%
    * - functional (both streams saturated, random data)
      - 0.323% at 56.6 mW
-     - 1.90% VDD, 1.18% VSS at 265.3 mW
+     - 1.90% VDD, 1.25% VSS at 265.3 mW
    * - shift (four phases, random fill)
      - 0.122% at 28.6 mW
-     - 0.816% at 121.8 mW
+     - 0.802% VDD, 0.388% VSS at 121.8 mW
    * - memory test (all 34 macros under March C- at once)
      - 0.331% VDD, 0.348% VSS at 55.4 mW
-     - 1.85% VDD, 0.97% VSS at 238.3 mW
+     - 1.82% VDD, 0.81% VSS at 238.1 mW
 
 The power is per partition and per copy of the top. Every load counts the
 banks twice (see "Timing and power models"), so these figures are
@@ -275,7 +275,7 @@ Clocks
 ``core_clk`` enters on the south edge and rises to the centre of the
 spine, where a balanced trunk feeds the four partitions and the port
 registers at both ends. The Liberty views carry the insertion delay, and
-the top's registers receive it about 330 ps after the port at SS (run 15).
+the top's registers receive it about 325 ps after the port at SS (run 23).
 
 The four phases must come from one 100 MHz source with rising edges
 2.5 ns apart, phase 0 first. In shift and capture a clock multiplexer in
@@ -283,7 +283,7 @@ front of each tree root selects the phase (two in the top, one in each
 partition). The constraints take the phases as ideal at the pins, so any
 skew between them at the pins must fit in the 300 ps uncertainty and the
 capture margin of the paths between the top and the partitions. The top's
-worst shift and capture setup slack was +414 ps at SS in run 15.
+worst shift and capture setup slack was +225 ps at SS in run 23.
 
 The clock multiplexers are plain AND-OR gates and are not glitch-free.
 ``scan_mode`` should therefore change only while ``core_clk``, ``reg_clk``
@@ -554,7 +554,7 @@ each flop.
      - no
      - ``scan_in[67:60]``, ``scan_out[67:60]``
 
-Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 15 the
+Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 23 the
 project's scan shift check passed 484 shift cycles of random data through
 all 68 chains of the final netlist on four phases.
 

@@ -506,7 +506,9 @@ as the nets that cross a vertical cut through the spine.
   before), and both inner rows over the spine. The placed design's
   estimate (``make ir-las_top``, before the clock tree) fell from 0.77% on
   VDD and 1.12% on VSS to 0.77% and 1.00%, away from the clock roots
-  (runs 19 and 21).
+  (runs 19 and 21), and sign-off gave 1.90% on VDD and 1.25% on VSS
+  under the functional load, the worst point still at the descriptor
+  macro (run 23).
 - Channel. The channel between the west and east partitions stays
   10.008 um (at most 12). Its 227 south pins take 69% of the 329 M5 and M7
   tracks between 0.5 um margins. At about 7.3 um they would take every

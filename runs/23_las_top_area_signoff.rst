@@ -54,7 +54,7 @@ compared, so ``runs/signoff.csv`` holds this run's figures.
      - 1.90% VDD, 1.18% VSS
      - 1.90% VDD, 1.25% VSS
    * - drop, shift load (121.8 mW)
-     - 0.816% VDD
+     - 0.816% VDD, 0.450% VSS
      - 0.802% VDD, 0.388% VSS
    * - drop, memory-test load (238.1 mW)
      - 1.85% VDD, 0.97% VSS

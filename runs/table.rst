@@ -273,3 +273,13 @@ and the spine macros rest on their typical-only models.
      - 67 gcells (82)
      - 0
      - 4,945
+   * - 24: release 1.3, make signoff from a clean checkout of ``6f5e5c1``, 78 minutes
+     - ``6f5e5c1``
+     - both
+     - make signoff with the release bars from an empty build, three loads: PASS at both levels, die-area goal met, own checks pass
+     - +76.5 and +35.6
+     - 0
+     - +14.5 and +12.6
+     - not read
+     - 0
+     - 2,465 and 4,945

@@ -14,72 +14,92 @@ port and register manual `doc/interface.rst`, the review table
 
 ![routed top, partitions drawn as their abstracts](doc/layout.png)
 
-The picture is the routed top of run 19 (`runs/19_release.rst`, commit
-`35124d7`), byte for byte the picture of runs 15 and 17.
+The picture is the routed top of run 24 (`runs/24_release.rst`, commit
+`6f5e5c1`), byte for byte the picture of runs 21 and 23.
 
-**Status: release 1.2, commit `35124d7`, signed off.** The release run
-(run 19, `runs/19_release.rst`) built the block from a clean checkout with
+**Status: release 1.3, commit `6f5e5c1`, signed off.** The release run
+(run 24, `runs/24_release.rst`) built the block from a clean checkout with
 an empty build folder and passed the release bars at both levels, with
 nothing open and four faults planted at each level: `make signoff
 SIGNOFF_WHOLE_FLAGS=--release`, every sign-off run under the functional,
 shift and memory-test loads and every check of the project's own, flat
-timing across the hierarchy included, in 83 minutes. `make handoff` passed
-on the same checkout. Its figures equal those in the table below, which
-were recorded on the same layouts. Release 1.1 (commit `e703965`, run 17)
-had no memory-test load, and release 1.0 (commit `f4a72b7`, run 16) no
-fault in the partition's configuration. See "Closed and open".
+timing across the hierarchy included, in 78 minutes. `make handoff` passed
+on the same checkout. Release 1.3 shortens the top's spine from 76.14 to
+61.56 um and moves the page-table macro into the spine's west half, so
+the die is 7.0% smaller (runs 20 to 23, specification, *Floorplan*). The
+partition is unchanged, byte for byte. Release 1.2 (commit `35124d7`, run
+19) is the earlier outline. Its own clean checkout still rebuilds both of
+its layouts byte for byte (run 24's record), though its sign-off was not
+repeated. Release 1.1 (`e703965`, run 17) had no memory-test load, and
+release 1.0 (`f4a72b7`, run 16) no fault in the partition's
+configuration. See "Closed and open".
 
-**Main is ahead of the release and not yet signed off.** From commit
-`d5757a5` the top has a new outline for area (spine of 61.56 um, die
-330.12 x 192.78 um, 63,641 um2, the page-table macro in the spine's west
-half; runs 20 to 22). Until that outline passes `make signoff`, the
-signed-off design is release 1.2 at commit `35124d7`, whose checkout still
-builds it, and every figure in the table below is of release 1.2's
-layouts.
+| figure | release 1.2 (run 19) | release 1.3 (run 24) |
+|---|---|---|
+| top die area | 330.12 x 207.36 um, 68,454 um2 | 330.12 x 192.78 um, 63,641 um2 (goal at most 64,000) |
+| spine height | 76.14 um (282 rows) | 61.56 um (228 rows) |
+| top cells, cell area | 39,502, 4,851 um2 | 41,099, 4,945 um2 |
+| top setup at SS, hold at FF (sign-off, every mode) | +28.3 ps, +11.6 ps | +35.6 ps, +12.6 ps |
+| flat timing, setup at SS, hold at FF | +28.7 ps, +11.9 ps | +30.8 ps, +12.6 ps |
+| top drop, functional load (estimate) | 1.90% VDD, 1.18% VSS | 1.90% VDD, 1.25% VSS |
+| top drop, shift load (estimate) | 0.816% VDD, 0.450% VSS | 0.802% VDD, 0.388% VSS |
+| top drop, memory-test load (estimate) | 1.85% VDD, 0.97% VSS | 1.82% VDD, 0.81% VSS |
+| top hold buffers, share of cell area | 4.09% | 4.95% (3,407 cells) |
+| top shift and capture setup at SS | +413.7 ps | +224.7 ps |
 
 ## Targets and results
 
 Figures name the run (a record in `runs/`) and the commit. Figures that
 involve the banks or the spine macros rest on their typical-only SRAM
-models and are estimates. Runs 15 to 19 are of commit `1a0b922`'s layouts
-(runs 15 and 18 in the working build, runs 16, 17 and 19 from clean
-checkouts); the layouts of all five are the same files byte for byte.
+models and are estimates. The partition's layouts are those of commit
+`1a0b922` (run 15), unchanged byte for byte through run 24; the top's are
+those of commit `d5757a5` (runs 21 and 23), rebuilt byte for byte by the
+release run 24 from a clean checkout of `6f5e5c1`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +76.5 ps; top +28.3 ps | 15 | met |
-| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +14.5 ps; top +11.6 ps | 15 | met |
-| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | top +414 ps setup | 15 | met |
-| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated, from the mean clock arrival at the level's own registers | held by the sign-off `sdc` and `clocks` checks at both levels | 15 | met |
-| read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 15 | met |
-| flat timing across both levels, every mode at SS and FF | slack >= 0 | setup +28.7 ps (func, SS), hold +11.9 ps (shift and capture, FF) | own check `flat-timing`, 15 | met |
-| partition timing views against flat timing | | at most 7.6 ps more slack and 15.2 ps less, at 2,232 pins | own check `views-vs-flat`, 15 | met |
-| SLVT share | at most 25% of cells | partition 1.5%, top 17.9%, 7.4% in all | own check `metrics`, 15 | met |
-| partition utilization after routing | 54% | 54.0% | own check `metrics`, 15 | met |
-| top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 15 | met |
-| hold buffers | under 8% of cell area | partition 1.00%, top 4.09%, 2.02% in all | own check `metrics`, 15 | met |
-| static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.18% VSS (265.3 mW) | 15, 16 | met |
-| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.816% (121.8 mW) | 15 | met |
-| static drop, memory-test load, all 34 macros at once (estimate) | 0.4% partition, 2.0% top | partition 0.348% (55.4 mW); top 1.85% VDD, 0.97% VSS (238.3 mW) | 18 | met |
-| scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 15 | met |
-| scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, every clock gate's test enable high, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles, 80 of 80 clock gates | own check `scan-shift`, 17 | met |
-| scan shift of the partition alone, from its own build | as above | 12 of 12 chains, 451 shift cycles, 8 of 8 clock gates | own check `scan-shift-part`, 17 | met |
-| memory test on the final netlist | every macro passes, planted faults found | passes, faults in macros 21 and 33 found | own check `mbist-netlist`, 15 | met |
-| four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, 15 | met |
-| faults of this design | each caught | partition 4 of 4 (bank enabled in shift, ungated scan output, scan clock blocked at the clock mux, open test enable); top 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 19 | met |
-| pins on the routing tracks | every signal pin on a track of its layer | 2,347 of 2,347 top pins, 597 of 597 partition pins; only R0 keeps them on the chip's tracks | own check `pin-tracks`, 19 | met in R0 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | 15 | met |
-| coverage | 90% of lines and branches | 100% | 15 | met |
-| cells | about 113,000 placed | partition 17,520 (15,266 synthesized), top 39,502; 109,582 in all | 15 | near plan; the specification now plans the measured size |
+| core clock, setup at SS with 5% OCV and 28 ps uncertainty | 943 ps, slack >= 0 | partition +76.5 ps (run 15); top +35.6 ps (run 24) | 15, 24 | met |
+| hold at FF, 8 ps uncertainty, every mode | slack >= 0 | partition +14.5 ps (run 15); top +12.6 ps (run 24) | 15, 24 | met |
+| shift and capture on the four phases, 300 ps uncertainty | slack >= 0 | top +224.7 ps setup | 24 | met |
+| port budgets: write 425 ps, read 613 ps, register 2.0 ns, JTAG and scan 4 ns | as stated, from the mean clock arrival at the level's own registers | held by the sign-off `sdc` and `clocks` checks at both levels | 15, 24 | met |
+| read latency, wave write, wave read, pair | 8, 64, 64, 128 cycles | 8, 64, 64, 81 | bench `workload`, 24 | met |
+| flat timing across both levels, every mode at SS and FF | slack >= 0 | setup +30.8 ps (func, SS), hold +12.6 ps (shift and capture, FF) | own check `flat-timing`, 24 | met |
+| partition timing views against flat timing | | at most 7.4 ps more slack and 15.1 ps less, at 2,232 pins | own check `views-vs-flat`, 24 | met |
+| SLVT share | at most 25% of cells | partition 1.5%, top 14.2%, 6.2% in all | own check `metrics`, 24 | met |
+| partition utilization after routing | 54% | 54.0% | own check `metrics`, 24 | met |
+| top die area | at most 68,850 um2 (locked limit); at most 64,000 um2 (the top's own goal, release 1.3) | 63,641 um2 (330.12 x 192.78 um) | sign-off `goals`, 24 | met |
+| top channel between partitions | at most 12 um | 10.008 um | own check `metrics`, 24 | met |
+| hold buffers | under 8% of cell area | partition 1.00%, top 4.95%, 2.32% in all | own check `metrics`, 24 | met |
+| static drop, functional load (estimate, pessimistic in the bank load) | 0.4% partition, 2.0% top | partition 0.323%; top 1.90% VDD, 1.25% VSS (265.3 mW) | 15, 24 | met |
+| static drop, shift load (estimate) | 0.4% partition, 2.0% top | partition 0.122%; top 0.802% (121.8 mW) | 15, 24 | met |
+| static drop, memory-test load, all 34 macros at once (estimate) | 0.4% partition, 2.0% top | partition 0.348% (55.4 mW); top 1.82% VDD, 0.81% VSS (238.1 mW) | 18, 24 | met |
+| scan chains | at most 250 flops, balanced | partition 12 of 194 to 195; top 20 of 227 to 228 | floorplan check; own check `scan-shift`, 24 | met |
+| scan shift of all 68 chains on four phases, final netlist | every bit, no macro enabled, every clock gate's test enable high, outputs 0 with scan_mode low | 68 of 68 chains, 484 shift cycles, 80 of 80 clock gates | own check `scan-shift`, 24 | met |
+| scan shift of the partition alone, from its own build | as above | 12 of 12 chains, 451 shift cycles, 8 of 8 clock gates | own check `scan-shift-part`, 24 | met |
+| memory test on the final netlist | every macro passes, planted faults found | passes, planted fault in macro 21 found | own check `mbist-netlist`, 24 | met |
+| four-state reset, jtag_tck stopped | no unknown control output | passes on RTL and final netlist, three seeds | own check `reset-xprop`, 24 | met |
+| faults of this design | each caught | partition 4 of 4 (bank enabled in shift, ungated scan output, scan clock blocked at the clock mux, open test enable); top 4 of 4 (bank enabled in shift, ungated scan output, wrong phase, open test enable) | sign-off `faults`, 24 | met |
+| pins on the routing tracks | every signal pin on a track of its layer | 2,347 of 2,347 top pins, 597 of 597 partition pins; only R0 keeps them on the chip's tracks | own check `pin-tracks`, 24 | met in R0 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | 24 | met |
+| coverage | 90% of lines and branches | 100% | 24 | met |
+| cells | about 113,000 placed | partition 17,520 (15,266 synthesized), top 41,099; 111,179 in all | 15, 24 | near plan; the specification now plans the measured size |
 
 
 ## Closed and open
 
 Closed:
 
-* Both levels pass their whole sign-off runs under the functional, shift
-  and memory-test loads on the layouts of commit `1a0b922` (run 19), and
-  the project's own checks all pass.
+* Release 1.3 (run 24): both levels pass their whole sign-off runs under
+  the functional, shift and memory-test loads, the partition on the
+  layouts of commit `1a0b922` and the top on those of `d5757a5`, and the
+  project's own checks all pass.
+* Area: the top's die is 63,641 um2, under the goal of 64,000 um2 in its
+  configuration and 7.0% below release 1.2. The specification derives the
+  spine's height from the port pins (224 rows at two tracks apart) and the
+  wires beside the page-table macro (228 rows); with both macros at the
+  centre a spine of that height failed global routing (run 20), and at 224
+  rows the macro's column congested (run 22). The revised floorplan was
+  reviewed (design review rows FR1 to FR7).
 * Release 1.2 (run 19): the memory-test load, every macro under March C-
   at once, is analysed at both levels and meets the drop limits
   (partition 0.348%, top 1.85%, estimates; `runs/18_memory_test_load.rst`).
@@ -97,8 +117,7 @@ Closed:
   longer sit behind nine and fourteen tree buffers, both levels' trees use
   SLVT buffers, the clock muxes stand at the spine's centre, and the ECO
   takes out delay cells that extraction shows are not needed. Top setup
-  went from +11.4 to +28.3 ps and its hold cells from 3,217 to about
-  2,600.
+  went from +11.4 to +28.3 ps (+35.6 ps on the outline of release 1.3).
 * The partition's outline is re-derived at 238 rows for 54% utilization
   after the smaller tree (`runs/14_clean_checkout.rst`).
 * The specification plans the measured size, with cells by unit and the
@@ -113,13 +132,21 @@ Closed:
 Open:
 
 * Only R0 keeps every pin on the chip's tracks. The west and east pins
-  alternate between M4 and M6 and the south pins between M5 and M7, and no
+  lie on M4 and M6 and the south pins on M5 and M7, and no
   mirror axis maps both pitches' tracks onto themselves, so MX, MY and
   R180 leave one layer's pins at least 8 nm off track (own check
   `pin-tracks`, integration notes, *Outline and placement*).
 * The memory-test drop covers all macros at once only, not the default
   schedule, and the top's timing views cover the functional mode only
   (integration notes, *Known limitations*).
+* Release 1.3 has more hold buffers at the top than 1.2 (4.95% of the
+  top's cell area against 4.09%, under the 8% limit), mostly on the write
+  port's inputs, and its shift and capture setup margin fell from +414 to
+  +225 ps, on a recovery path from `jtag_trst_n` through nine repair
+  buffers; both are inside their limits and were not worked further.
+* The channel between the partitions stays 10.008 um; at about 7.3 um its
+  227 south pins would still fit, for about 500 um2 more, with no spare
+  track (specification, *Floorplan*). Not tried.
 
 RTL freeze: declared at `f4130f5`. Later RTL changes need a reason from a report, a review or a failing test.
 
