@@ -80,7 +80,12 @@ The own checks passed on the final netlists and layouts: ``scan-shift``
 partition pins on their tracks). The floorplan check passed on the new
 placement, and its new page-table and spine rows failed on the placement
 of release 1.2 (spine of 76.14 um, page-table macro at the centre against
-the north edge), as they must.
+the north edge), as they must. The two new guards of the floorplan
+scripts were also seen to stop the flow, from commit ``0d1cfb3`` with one
+setting changed each: a spine of 200 rows stopped the pin placement
+(FLW-0958, 604 pins on 1,083 M4 tracks closer than two tracks), and the
+page-table macro put back at the centre stopped the macro placement
+(FLW-0957, it leaves the west half of the spine).
 
 The worst drop stays at the descriptor macro at the centre, which the
 move left where it was. Shift and capture setup fell to +224.7 ps: its
