@@ -264,11 +264,12 @@ las_part_MACRO_LEFS = $(PLATFORM_LEF_DIR)/fakeram_256x64.lef
 las_top_MACRO_LEFS = $(PLATFORM_LEF_DIR)/fakeram7_256x32.lef $(PLATFORM_LEF_DIR)/fakeram7_64x28.lef \
   $(PART_IMPORT_DIR)/las_part.lef
 
+# the top's GDS merges the partition's; set before the rules that read it
+las_top_GDS_IMPORTS = $(PART_GDS)
+
 $(foreach level,las_part las_top,$(eval $(call level_targets,$(level))))
 $(foreach level,las_part las_top,$(eval $(call routed_targets,$(level))))
 $(foreach level,las_part las_top,$(eval $(call congestion_targets,$(level))))
-
-las_top_GDS_IMPORTS = $(PART_GDS)
 
 # Worst paths by class and clock arrivals of a level after global routing,
 # with the estimates of the global routes, one corner a session.
