@@ -65,12 +65,14 @@ las_part_2_2_floorplan_macro_SCRIPTS = las_part/banks.tcl
 las_part_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
 las_part_2_4_floorplan_pdn_SCRIPTS = las_part/pdn.tcl las_part/supply_pins.tcl common/supplies.tcl
 las_part_3_1_place_gp_skip_io_SCRIPTS = common/scan_stitch.tcl common/scan_enable_tree.tcl common/supplies.tcl
+las_part_3_3_place_gp_SCRIPTS = common/spares.tcl common/supplies.tcl
 las_top_2_1_floorplan_SCRIPTS = las_top/pins.tcl common/pin_util.tcl common/scan_swap.tcl
 las_top_2_2_floorplan_macro_SCRIPTS = las_top/macros.tcl
 las_top_2_3_floorplan_tapcell_SCRIPTS = common/taps.tcl
 las_top_2_4_floorplan_pdn_SCRIPTS = las_top/pdn.tcl common/supplies.tcl
 las_top_3_1_place_gp_skip_io_SCRIPTS = las_top/scan.tcl common/scan_stitch.tcl common/scan_enable_tree.tcl \
   common/supplies.tcl
+las_top_3_3_place_gp_SCRIPTS = las_top/place_guides.tcl common/spares.tcl common/supplies.tcl
 las_part_4_1_cts_SCRIPTS = common/post_cts.tcl
 las_top_4_1_cts_SCRIPTS = common/post_cts.tcl las_top/macro_clocks.tcl
 las_top_5_1_grt_SCRIPTS = las_top/hold_cells.tcl

@@ -49,6 +49,7 @@ CLASSES = [
     ("timing repair buffers", re.compile(r"^(rebuffer|split|load_slew|max_length|max_cap|wire|remap)\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("clock tree", re.compile(r"^clk(buf|load|inv)\S*$")),
+    ("spare cells", re.compile(r"^spare_c\d+_\w+$")),
     ("scan (enable tree, chain ends, lockups, scan input buffers)",
      re.compile(r"^(scan_en_tree_|scan_out_buffer_|scan_out_gate_|scan_lockup_|port_buffer_scan_)\S*$")),
 ]

@@ -63,6 +63,18 @@ export PLACE_DENSITY = 0.62
 export LAS_SCAN_CHAINS = 12
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
+# spare cells for metal-only fixes, in clusters fixed after global placement;
+# the sites are generated from this level's global placement by
+#   python3 scripts/spare_sites.py las_part build/las_part/steps/3_3_place_gp.def --radius 20 --width 2.16
+export LAS_SPARE_MIX = SDFHx1_ASAP7_75t_R:2 DFFHQNx1_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+  INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+  TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+export LAS_SPARE_WIDTH = 2.16
+export LAS_SPARE_ROWS = 4
+export LAS_SPARE_SITES = 19.71 49.14 60.21 48.06 99.63 49.14 112.97 8.10 139.59 39.42 149.69 11.34
+export LAS_SPARE_REACH = 24
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
+
 # clock tree
 # SLVT buffers, because the port budgets count from the mean clock arrival, with
 # no credit for the path that the reference and the port register share, so the

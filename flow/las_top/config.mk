@@ -58,6 +58,26 @@ export PLACE_DENSITY = 0.45
 export LAS_SCAN_CHAINS = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/las_top/scan.tcl
 
+# west edge of the soft blockage that keeps global placement out of the
+# spine between the write port and the page-table macro
+export LAS_WEST_GUIDE_X = 60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/las_top/place_guides.tcl
+
+# spare cells for metal-only fixes, in clusters fixed after global placement;
+# the sites are generated from this level's global placement by
+#   python3 scripts/spare_sites.py las_top build/las_top/steps/3_3_place_gp.def --radius 20 --width 2.7
+export LAS_SPARE_MIX = SDFHx1_ASAP7_75t_R:2 DFFASRHQNx1_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+  AND2x2_ASAP7_75t_R:1 OR2x2_ASAP7_75t_R:1 XNOR2x1_ASAP7_75t_R:1 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 \
+  BUFx4f_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+  TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+export LAS_SPARE_WIDTH = 2.70
+export LAS_SPARE_ROWS = 4
+export LAS_SPARE_SITES = 18.09 93.15 33.21 96.39 163.35 114.75 163.89 75.87 165.51 83.43 168.21 100.71 \
+  174.69 106.11 188.19 100.71 193.59 96.39 203.31 79.11 211.95 112.59 225.45 95.31 231.39 90.99 256.77 84.51 \
+  275.67 97.47 279.99 67.23 304.83 86.67
+export LAS_SPARE_REACH = 24
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
+
 # clock tree
 # SLVT buffers, because the port budgets count from the mean clock arrival, with
 # no credit for the path that the reference and the port register share, so the
