@@ -113,6 +113,7 @@ handoff: views-las_top
 	cp -r constraints/. $(HANDOFF)/constraints/
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true
 	$(foreach level,$(LEVELS),python3 scripts/pin_tracks.py $(BUILD)/$(level)/final/$(level).def > $(HANDOFF)/$(level)_pin_tracks.txt &&) true
+	$(foreach level,$(LEVELS),python3 scripts/spare_list.py $(BUILD)/$(level)/final/$(level).def -o $(HANDOFF)/$(level)_spares.csv &&) true
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)_scan_chains.txt &&) true
 	$(call ir_map,las_part,VDD,,0.4)
 	$(call ir_map,las_part,VSS,,0.4)

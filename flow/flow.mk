@@ -396,3 +396,19 @@ check-floorplan-bad-case:
 	for check in "keep-outs" "bank orientation" "bank row" "pin side" "chain count"; do \
 	  grep -q "^FAIL $$check:" $(BUILD_DIR)/flow/bad_case.txt || { echo "no failure on $$check"; exit 1; }; \
 	done
+	$(call spare_bad_case,spare_cluster_removed,"spare count" "spare spread")
+	$(call spare_bad_case,spare_input_untied,"spare ties")
+
+# Copies of the placed partition with its spares broken by a sed file of tests/cases.
+# The placed DEF is read as it stands and is not a prerequisite, so that this target
+# never starts a placement; a missing one fails. Arguments: case, checks that must fail.
+define spare_bad_case
+	@test -s $(BUILD_DIR)/las_part/placed.def || { echo "no $(BUILD_DIR)/las_part/placed.def for the spare cases"; exit 1; }
+	sed -f $(PROJECT_DIR)/tests/cases/floorplan_$(1).sed $(BUILD_DIR)/las_part/placed.def > $(BUILD_DIR)/flow/$(1).def
+	@! cmp -s $(BUILD_DIR)/las_part/placed.def $(BUILD_DIR)/flow/$(1).def || { echo "floorplan_$(1).sed changed nothing"; exit 1; }
+	$(call check_floorplan,las_part,$(BUILD_DIR)/flow/$(1).def) > $(BUILD_DIR)/flow/$(1).txt; \
+	  status=$$?; grep "^FAIL\|spare" $(BUILD_DIR)/flow/$(1).txt; test $$status -eq 1
+	for check in $(2); do \
+	  grep -q "^FAIL $$check:" $(BUILD_DIR)/flow/$(1).txt || { echo "no failure on $$check in $(1)"; exit 1; }; \
+	done
+endef

@@ -5,7 +5,10 @@ import argparse
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
+
+import spares
 
 UTILIZATION_TARGET = 54.0
 # placement comes before the tree, hold buffers and repair, which the
@@ -23,11 +26,13 @@ class Def:
         self.units = int(self._one(text, r"UNITS DISTANCE MICRONS (\d+)"))
         self.die = [self.um(v) for v in self._one(
             text, r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", groups=True)]
-        self.components = {}
-        for name, master, x, y, orient in re.findall(
-                r"\n    - (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)",
+        self.components, self.status = {}, {}
+        for name, master, status, x, y, orient in re.findall(
+                r"\n    - (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)",
                 self._section(text, "COMPONENTS")):
             self.components[name] = (master, self.um(x), self.um(y), orient)
+            self.status[name] = status
+        self.component_names = re.findall(r"\n    - (\S+)", self._section(text, "COMPONENTS"))
         self.unplaced = len(re.findall(r"\+ UNPLACED", self._section(text, "COMPONENTS")))
         self.pins = {}
         for block in self._section(text, "PINS").split("\n    - ")[1:]:
@@ -79,6 +84,21 @@ def read_lef_sizes(paths):
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
                 classes[name] = kind.group(1) if kind else ""
     return sizes, classes
+
+
+def read_lef_pins(paths):
+    """Direction of every signal pin of every master; supply pins are left out."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1", text, re.S):
+            pins[name] = {}
+            for pin, pin_body in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1\b", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                if not (use and use.group(1) in ("POWER", "GROUND")):
+                    pins[name][pin] = direction.group(1) if direction else ""
+    return pins
 
 
 def read_config(path):
@@ -259,7 +279,10 @@ def check_chains(report, design, settings):
             loads.setdefault(net, []).append((inst, pin))
             net_of[(inst, pin)] = net
     masters = {name: component[0] for name, component in design.components.items()}
-    flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # spare flops stay out of the chains, tied off until a metal fix uses them
+    spare_flops = {name for name, master in masters.items()
+                   if spares.is_spare(name) and master.startswith(("SDF", "DFF"))}
+    flops = {name for name, master in masters.items() if master.startswith("SDFH") and name not in spare_flops}
     passing = ("BUF", "INV", "HB", "CKINV")
 
     def reached(net, wanted):
@@ -342,7 +365,8 @@ def check_chains(report, design, settings):
     report.check("chain length", bool(chains) and max(chains) <= CHAIN_LIMIT and max(chains) - min(chains) <= 1,
                  f"{min(chains, default=0)} to {max(chains, default=0)} flops, at most {CHAIN_LIMIT} and balanced")
     report.check("chain cover", len(seen) == len(flops) and not problems,
-                 f"{len(seen)} of {len(flops)} scan flops on a chain" + (f"; {problems[:3]}" if problems else ""))
+                 f"{len(seen)} of {len(flops)} scan flops on a chain, {len(spare_flops)} spare flops apart"
+                 + (f"; {problems[:3]}" if problems else ""))
     # The TAP domain is not scanned: every flop on jtag_tck stays a plain flop.
     tap_domain = {name for name, master in masters.items()
                   if master.startswith(("DFF", "SDFH")) and clock_port(name) == "jtag_tck"}
@@ -352,9 +376,174 @@ def check_chains(report, design, settings):
     # the two synchronizers of scan_mode stay plain, so that leaving shift resets the domains
     unscanned = [name for name, master in masters.items()
                  if master.startswith("DFF") and not master.startswith("DFFASRHQN") and name not in tap_domain
-                 and not re.search(r"_scan_sync\.sync_stage", name)]
+                 and name not in spare_flops and not re.search(r"_scan_sync\.sync_stage", name)]
     report.check("scan flops", not unscanned, f"{len(unscanned)} registers left without scan"
                  + (f", such as {unscanned[0]}" if unscanned else ""))
+
+
+SPARE_CHECKS = ("spare names", "spare count", "spare spread", "spare ties", "spare outputs", "spare reach")
+
+
+def listed(items, limit=3):
+    return ", ".join(items[:limit]) + (f" and {len(items) - limit} more" if len(items) > limit else "")
+
+
+def check_spares(report, level, design, sizes, lef_pins, config_path):
+    settings = spares.read_settings(config_path)
+    missing = [key for key, value in (("LAS_SPARE_SITES", settings["sites"]), ("LAS_SPARE_MIX", settings["mix"]),
+                                      ("LAS_SPARE_WIDTH", settings["width"]), ("LAS_SPARE_ROWS", settings["rows"]),
+                                      ("LAS_SPARE_REACH", settings["reach"])) if not value]
+    if missing:
+        for name in SPARE_CHECKS:
+            report.check(name, False, f"no {', '.join(missing)} in {config_path}")
+        return
+    sites, mix, width, reach = settings["sites"], settings["mix"], settings["width"], settings["reach"]
+    unknown = sorted({master for master, _ in mix} - set(sizes))
+    if unknown:
+        sys.exit(f"FAIL lef: no size for the spare masters {unknown}")
+    row_height = sizes[mix[0][0]][1]
+
+    # names and the mix of every cluster
+    found = [name for name in design.component_names if spares.is_spare(name)]
+    unplaced = [name for name in found if name not in design.components]
+    bad_names = []
+    clusters = {}
+    for name in found:
+        if name in unplaced:
+            continue
+        master = design.components[name][0]
+        match = spares.NAME.match(name)
+        if not match or match.group(2) != spares.cell_key(master) or int(match.group(1)) >= len(sites):
+            bad_names.append(f"{name} ({master})")
+        else:
+            clusters.setdefault(int(match.group(1)), []).append(name)
+    report.check("spare names", found and not bad_names and not unplaced,
+                 f"{len(found)} instances named {spares.PREFIX}*, each spare_c<NN>_<cell>_<k> of a configured cluster"
+                 + (f"; wrong: {listed(bad_names)}" if bad_names else "")
+                 + (f"; unplaced or unread: {listed(unplaced)}" if unplaced else ""))
+
+    expected = {spares.instance_name(cluster, master, index): master
+                for cluster in range(len(sites)) for master, count in mix for index in range(count)}
+    present = {name: design.components[name][0] for names in clusters.values() for name in names}
+    absent = sorted(set(expected) - set(present))
+    extra = sorted(set(present) - set(expected))
+    short = [f"c{cluster:02d} holds {len(clusters.get(cluster, []))}" for cluster in range(len(sites))
+             if Counter(design.components[name][0] for name in clusters.get(cluster, [])) != Counter(dict(mix))]
+    per_cluster = sum(count for _, count in mix)
+    report.check("spare count", not absent and not extra and not short and len(found) == len(expected),
+                 f"{len(found)} spares, {len(sites)} clusters of {per_cluster} configured ({len(expected)})"
+                 + (f"; {listed(short)}" if short else "")
+                 + (f"; missing {listed(absent)}" if absent else "")
+                 + (f"; not in the mix {listed(extra)}" if extra else ""))
+
+    # each cluster's box at its site, every spare fixed
+    # A cluster starts half its width left of its site, snapped to a site and a
+    # row, and steps over the taps in its rows, so its centre lands a few sites
+    # off. The slack of one cluster width on each axis still tells a cluster that
+    # was lost or moved, because no two sites are closer than 8 um on both axes.
+    centres = {}
+    spread = []
+    for cluster, (site_x, site_y) in enumerate(sites):
+        boxes = [box_of(design, sizes, name) for name in clusters.get(cluster, [])]
+        if not boxes:
+            spread.append(f"c{cluster:02d} empty")
+            continue
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        centres[cluster] = centre
+        if (abs(centre[0] - site_x) > width or abs(centre[1] - site_y) > width
+                or box[2] - box[0] > 2 * width or box[3] - box[1] > settings["rows"] * row_height + 0.001):
+            spread.append(f"c{cluster:02d} {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um at "
+                          f"({centre[0]:.2f}, {centre[1]:.2f}) for ({site_x}, {site_y})")
+    loose = sorted(name for names in clusters.values() for name in names if design.status[name] != "FIXED")
+    offsets = [spares.manhattan(centres[cluster], sites[cluster]) for cluster in centres]
+    report.check("spare spread", not spread and not loose,
+                 f"{len(centres)} of {len(sites)} clusters centred within {width} um of their sites "
+                 f"(worst {max(offsets, default=0):.2f} um Manhattan), in at most {settings['rows']} rows "
+                 f"and {2 * width:.2f} um"
+                 + (f"; {listed(spread)}" if spread else "")
+                 + (f"; not FIXED: {listed(loose)}" if loose else ""))
+
+    # inputs on the cluster's tie nets, outputs open
+    net_of, drivers = {}, {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                outward = design.pins.get(pin, {}).get("direction") == "INPUT"
+            else:
+                master = design.components.get(inst, ("",))[0]
+                outward = lef_pins.get(master, {}).get(pin) == "OUTPUT"
+            if outward:
+                drivers.setdefault(net, []).append(f"{inst}/{pin}")
+    untied, driven, tie_nets = [], [], set()
+    inputs = 0
+    for cluster, names in sorted(clusters.items()):
+        ties = {}
+        for name in names:
+            master = design.components[name][0]
+            for prefix, high in (("TIELO", False), ("TIEHI", True)):
+                if master.startswith(prefix):
+                    outputs = [pin for pin, direction in lef_pins[master].items() if direction == "OUTPUT"]
+                    ties[high] = [f"{name}/{pin}" for pin in outputs]
+        for name in names:
+            master = design.components[name][0]
+            if master.startswith(("TIELO", "TIEHI")):
+                continue
+            if not lef_pins.get(master):
+                untied.append(f"{name} with no pins in the LEF")
+            for pin, direction in sorted(lef_pins.get(master, {}).items()):
+                if direction != "INPUT":
+                    continue
+                inputs += 1
+                wanted = spares.tie_net(cluster, pin in spares.ACTIVE_LOW_PINS)
+                net = net_of.get((name, pin))
+                if net != wanted:
+                    untied.append(f"{name}/{pin} on {net or 'no net'}, not {wanted}")
+                else:
+                    tie_nets.add((wanted, tuple(ties.get(pin in spares.ACTIVE_LOW_PINS, []))))
+    for net, tie in sorted(tie_nets):
+        if not tie or drivers.get(net, []) != list(tie):
+            driven.append(f"{net} driven by {drivers.get(net) or 'nothing'}")
+    report.check("spare ties", inputs and not untied and not driven,
+                 f"{inputs} spare inputs on {len(tie_nets)} tie nets, each driven by its cluster's own tie cell"
+                 + (f"; {len(untied)} not: {listed(untied)}" if untied else "")
+                 + (f"; {listed(driven)}" if driven else ""))
+
+    loads = Counter(net_of.values())
+    outputs, connected = 0, []
+    for names in clusters.values():
+        for name in names:
+            master = design.components[name][0]
+            if master.startswith(("TIELO", "TIEHI")):
+                continue
+            for pin, direction in sorted(lef_pins.get(master, {}).items()):
+                if direction == "OUTPUT":
+                    outputs += 1
+                    net = net_of.get((name, pin))
+                    if net and loads[net] > 1:
+                        connected.append(f"{name}/{pin} on {net}")
+    report.check("spare outputs", outputs and not connected, f"{outputs} outputs of the spares other than the tie cells, "
+                 f"{len(connected)} of them on a net with another pin"
+                 + (f": {listed(connected)}" if connected else ""))
+
+    # every control register near a cluster; its point is the centre of its cell
+    registers = []
+    for name, (master, x, y, _orient) in design.components.items():
+        if spares.is_control_register(level, name, master):
+            cell_width, cell_height = sizes[master]
+            registers.append((name.replace("\\", ""), (x + cell_width / 2, y + cell_height / 2)))
+    if not registers or not centres:
+        report.check("spare reach", False, f"{len(registers)} control registers and {len(centres)} clusters")
+        return
+    distances = sorted((min(spares.manhattan(point, centre) for centre in centres.values()), name)
+                       for name, point in registers)
+    beyond = [name for distance, name in distances if distance > reach]
+    farthest, name = distances[-1]
+    report.check("spare reach", not beyond,
+                 f"{len(registers)} control registers, the farthest {name} at {farthest:.2f} um (Manhattan, "
+                 f"cell centre to cluster centre) of the nearest cluster, at most {reach:g}"
+                 + (f"; {len(beyond)} beyond: {listed(beyond[::-1])}" if beyond else ""))
 
 
 def main():
@@ -378,6 +567,7 @@ def main():
         check_top_floorplan(report, design, sizes, classes, settings)
     check_layers(report, design, settings, limits)
     check_chains(report, design, settings)
+    check_spares(report, args.level, design, sizes, read_lef_pins(args.lef), args.config)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

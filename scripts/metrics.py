@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+import spares
+
 UTILIZATION_TARGET = 54.0
 CHANNEL_LIMIT = 12.0
 SLVT_LIMIT = 25.0
@@ -91,6 +93,7 @@ def read_netlist(path):
 def utilization(design, sizes, classes):
     left, bottom, right, top = core_box(design, sizes)
     cells = macros = 0.0
+    # spare cells are placed cells and count here
     for name, (master, *_) in design["components"].items():
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master}")
@@ -135,10 +138,28 @@ def hold_area(cells, sizes):
             raise Unreadable(f"no LEF size for {master}")
         area = sizes[master][0] * sizes[master][1]
         total += area
-        if HOLD_NAME.match(name):
+        # spare buffers are never hold buffers, whatever the pattern of hold names becomes
+        if HOLD_NAME.match(name) and not spares.is_spare(name):
             hold += area
             count += 1
     return hold, total, count
+
+
+def spare_area(design, sizes, classes):
+    """Count and area of the spares, and the area of every standard cell of the level."""
+    spare_cells = 0
+    area = cells = 0.0
+    for name, (master, *_) in design["components"].items():
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master}")
+        if classes[master] == "BLOCK" or master.startswith(FILL):
+            continue
+        cell_area = sizes[master][0] * sizes[master][1]
+        cells += cell_area
+        if spares.is_spare(name):
+            spare_cells += 1
+            area += cell_area
+    return spare_cells, area, cells
 
 
 def clock_figures(path, layout):
@@ -216,6 +237,22 @@ def main():
                 row(f"channel {name}", "las_top", f"{gap:.3f} um", f"<= {CHANNEL_LIMIT:.0f} um",
                     0.0 < gap <= CHANNEL_LIMIT)
         guarded("channels", "las_top", f"<= {CHANNEL_LIMIT:.0f} um", top_channels)
+
+    # spare cells of each level, which both levels must hold
+    spare_totals = {}
+    for level, copies in (("las_part", PARTITIONS), ("las_top", 1)):
+        def spare_rows():
+            if level not in designs:
+                raise Unreadable("no layout")
+            count, area, cells = spare_area(designs[level], sizes, classes)
+            row("spare cells", level, f"{count} cells, {area:.1f} um2, {100.0 * area / cells:.2f}% of {cells:.1f} um2",
+                "> 0 cells", count > 0)
+            spare_totals[level] = (copies * count, copies * area, copies * cells)
+        guarded("spare cells", level, "> 0 cells", spare_rows)
+    if len(spare_totals) == 2:
+        count, area, cells = (sum(figures) for figures in zip(*spare_totals.values()))
+        row("spare cells", "whole", f"{count} cells, {area:.1f} um2, {100.0 * area / cells:.2f}% of {cells:.1f} um2",
+            "stated", True)
 
     # threshold voltages and hold buffers, per level and over the whole store
     if len(netlists) == 2:

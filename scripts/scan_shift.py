@@ -10,6 +10,8 @@ import re
 import sys
 from pathlib import Path
 
+import spares
+
 CHAIN_LIMIT = 250
 MACROS = 34
 PART_MACROS = 8
@@ -93,6 +95,11 @@ def clock_gate_names(netlist):
     return pattern.findall(Path(netlist).read_text())
 
 
+def spare_flop_names(netlist):
+    pattern = re.compile(r"^\s*(?:SDF|DFF)\w*\s+(\\\S+|\S+)\s*\(", re.M)
+    return [name for name in pattern.findall(Path(netlist).read_text()) if spares.is_spare(name)]
+
+
 def escaped(name):
     # an escaped identifier ends at a space, so a hierarchical name can go on after it
     return name + " " if name.startswith("\\") else name
@@ -131,6 +138,19 @@ def main():
         for chain, entries in sorted(part.items()):
             flops, lockups = summary(entries)
             table.append((f"u_part{copy} {chain}" if whole else f"las_part {chain}", copy, flops, lockups))
+
+    # spare flops are tied off and left out of the chains; one on a chain list is a stitch fault
+    spare_flops = {"las_part": spare_flop_names(args.part_netlist)}
+    if whole:
+        spare_flops["las_top"] = spare_flop_names(args.top_netlist)
+    chained = {entry[2].replace("\\", "") for chains in (top, part) for entries in chains.values() for entry in entries}
+    stitched = sorted(name for names in spare_flops.values() for name in names if name.replace("\\", "") in chained)
+    if stitched:
+        sys.exit(f"spare flops on a chain list: {', '.join(stitched)}")
+    counts = [f"{len(spare_flops['las_part'])} (las_part{', per copy' if whole else ''})"]
+    if whole:
+        counts.append(f"{len(spare_flops['las_top'])} (las_top)")
+    print(f"spare flops outside the chains by design: {' and '.join(counts)}")
 
     failures = [f"{name}: {flops} flops" for name, _, flops, _ in table if flops > CHAIN_LIMIT or flops == 0]
     if failures:
