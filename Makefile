@@ -108,7 +108,7 @@ handoff: views-las_top
 	mkdir -p $(HANDOFF)/constraints
 	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v) $(HANDOFF)/
 	cp $(BUILD)/las_part/views/las_part.lef $(BUILD)/las_part/views/las_part_*.lib $(HANDOFF)/
-	cp $(BUILD)/las_top/views/las_top.lef $(BUILD)/las_top/views/las_top_*.lib $(HANDOFF)/
+	cp $(TOP_VIEWS) $(TOP_MODE_VIEWS) $(HANDOFF)/
 	$(foreach level,$(LEVELS),$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(level)/parasitics/$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp -r constraints/. $(HANDOFF)/constraints/
 	$(foreach level,$(LEVELS),python3 scripts/pin_order.py $(BUILD)/$(level)/final/$(level).def $(HANDOFF)/$(level)_pin_order.csv &&) true

@@ -36,6 +36,8 @@ final layouts and the sign-off runs.
      - the top's abstract for the core's floorplan, with the outline, signal pins, obstructions and supply pins (the grid's shapes up to the M9 straps)
    * - ``las_top_slow.lib``, ``las_top_fast.lib``
      - the top's timing model in the functional mode, one corner each, each written in a separate session from ``las_top_views.sdc`` without driving cells
+   * - ``las_top_MODE_slow.lib``, ``las_top_MODE_fast.lib``
+     - the top's timing model in the test mode ``shift`` or ``capture``, one corner each, each written in a separate session from ``las_top_views_MODE.sdc`` without driving cells. Memory test has no views of its own, because its constraints are the functional ones and the functional views time it
    * - ``las_part.lef``
      - the partition's abstract, with M6 supply pins in pieces of about 10 um
    * - ``las_part_slow.lib``, ``las_part_fast.lib``, ``las_part_typical.lib``
@@ -640,10 +642,14 @@ Run 12's bench saw done within 3,150 core cycles all at once (7 polls of
 Timing and power models
 -----------------------
 
-* The top's Liberty views cover the functional mode only, which also
-  times memory test. Shift and capture must be timed with the netlists,
-  the SPEF and the constraints (``las_top_shift.sdc``,
-  ``las_top_capture.sdc``). The partition's views carry the arcs of all
+* The top has Liberty views of the functional, shift and capture modes
+  at SS and FF, and the functional views also time memory test. In the shift
+  and capture views each scan port is timed against its chain's phase and
+  every other port but the JTAG ports against phase 0, as in "Port
+  timing". The views of the test modes were not compared with flat
+  timing. A Liberty view carries no waveform, so the chip's constraints
+  must define the four phases as in "Clocks" (``scan_clocks.sdc`` in
+  ``constraints/las_top/``). The partition's views carry the arcs of all
   modes.
 * The banks and the two top macros have a typical Liberty view only. It
   is used at SS and FF with a 10% derate, twice that of the cells. Timing
@@ -676,7 +682,7 @@ Known limitations
    * - memory test load
      - Analysed with all 34 macros at once only (run 18). The default schedule runs at most 18 macros together and was not analysed.
    * - timing views
-     - The top's Liberty views cover the functional mode only.
+     - The top's views do not carry the shift phases' waveforms, which the chip's constraints must define. ``make views-las_top`` writes the views of the three modes from each mode's constraints without the driving cell (``las_top_views.sdc`` for the functional mode and memory test, ``las_top_views_MODE.sdc`` for shift and capture), in one session for each mode and corner. It checks that each test-mode view loads in the timer and has arcs against the mode's clocks only, with each scan port against its own chain's phase only.
    * - parasitics
      - The SS, TT and FF SPEF files of a level are identical, one extraction under three names, because the kit has one set of RC rules (runs 12 and 15).
    * - antennas

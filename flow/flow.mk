@@ -306,13 +306,17 @@ $(PART_VIEWS) &: $(BUILD_DIR)/las_part/steps/6_report.def $(FLOW_DIR)/common/vie
 	$(las_part_MAKE) run CORNERS=typical RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  VIEWS_DIR=$(abspath $(PART_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_part_views.sdc VIEWS_LEF=0
 
-# Views of the routed top for chip integration, in functional mode: the LEF
-# abstract and one Liberty model a corner, each in its own session.
+# Views of the routed top for chip integration: the LEF abstract and one
+# Liberty model a mode and a corner, each in its own session. The functional
+# mode's models have no mode in their names and also time memory test, whose
+# constraints are the functional ones.
 TOP_VIEWS_DIR = $(BUILD_DIR)/las_top/views
 TOP_VIEWS = $(TOP_VIEWS_DIR)/las_top.lef $(TOP_VIEWS_DIR)/las_top_slow.lib $(TOP_VIEWS_DIR)/las_top_fast.lib
+TOP_TEST_MODES = shift capture
+TOP_MODE_VIEWS = $(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(TOP_VIEWS_DIR)/las_top_$(mode)_$(corner).lib))
 
 .PHONY: views-las_top
-views-las_top: $(TOP_VIEWS)
+views-las_top: $(TOP_VIEWS) $(TOP_MODE_VIEWS)
 
 $(TOP_VIEWS) &: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
     $(PROJECT_DIR)/constraints/las_top_views.sdc $(las_top_SDC_PARTS)
@@ -321,6 +325,62 @@ $(TOP_VIEWS) &: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views
 	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=1
 	$(las_top_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=0
+
+# test modes: the script names the model after the design and the corner
+# alone, so each session writes into a folder of its own and the model is
+# renamed from there
+define top_mode_view
+$(TOP_VIEWS_DIR)/las_top_$(1)_$(2).lib: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
+    $(PROJECT_DIR)/constraints/las_top_views_$(1).sdc $(las_top_SDC_PARTS)
+	rm -rf $(TOP_VIEWS_DIR)/$(1)_$(2)
+	mkdir -p $(TOP_VIEWS_DIR)/$(1)_$(2)
+	$(las_top_MAKE) run CORNERS=$(2) RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) \
+	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)/$(1)_$(2)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views_$(1).sdc VIEWS_LEF=0
+	mv $(TOP_VIEWS_DIR)/$(1)_$(2)/las_top_$(2).lib $$@
+	rm -r $(TOP_VIEWS_DIR)/$(1)_$(2)
+	@$$(call check_top_view,$$@,$(1))
+endef
+
+$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(eval $(call top_mode_view,$(mode),$(corner)))))
+
+# A test mode's view must load in the timer and have clocked arcs against the
+# mode's clocks alone. In shift and capture each of the 68 scan inputs and 68
+# scan outputs must be timed against its own chain's phase alone: chains 0 to
+# 31 on phase 0, then twelve a phase, as in the shift-port constraints.
+top_view_clocks_shift = jtag_tck scan_clk_phase0 scan_clk_phase1 scan_clk_phase2 scan_clk_phase3
+top_view_clocks_capture = $(top_view_clocks_shift)
+top_view_phased_shift = 136
+top_view_phased_capture = 136
+
+top_view_arcs = awk '/^ *pin\(/ { port = $$0; gsub(/^ *pin\("|"\).*$$/, "", port) } \
+  /related_pin :/ { clock = $$3; gsub(/[";]/, "", clock) } \
+  /timing_type : (setup_|hold_|rising_edge|falling_edge)/ { \
+    print "clock", clock; \
+    if (port ~ /^scan_(in|out)\[/) { \
+      split(port, part, /[][]/); chain = part[2] + 0; \
+      if (clock == "scan_clk_phase" (chain < 32 ? 0 : int((chain - 20) / 12))) own[port] = 1; else other[port] = 1 } } \
+  END { for (port in own) if (!(port in other)) phased++; print "phased", phased + 0 }' $(1)
+
+check_top_view = echo "read_liberty $(1); puts loaded" | $(OPENROAD_EXE) -no_splash 2>&1 | grep -qx loaded \
+    || { echo "FAIL $(1): the timer does not load it"; exit 1; }; \
+  arcs="$$($(call top_view_arcs,$(1)))"; \
+  clocks="$$(echo "$$arcs" | sed -n 's/^clock //p' | LC_ALL=C sort -u | xargs)"; \
+  phased="$$(echo "$$arcs" | sed -n 's/^phased //p')"; \
+  echo "$(notdir $(1)): clocks $$clocks; $$phased scan ports on their own phase alone"; \
+  test "$$clocks" = "$(sort $(top_view_clocks_$(2)))" -a "$$phased" = "$(top_view_phased_$(2))" \
+    || { echo "FAIL $(1): $(2) mode wants clocks $(sort $(top_view_clocks_$(2))) and $(top_view_phased_$(2)) scan ports on their own phase alone"; exit 1; }
+
+# The check must fail on the functional view taken for the shift view, and on
+# the shift view with one scan input moved to the next phase.
+.PHONY: check-views-las_top-bad-case
+check-views-las_top-bad-case: $(TOP_VIEWS) $(TOP_VIEWS_DIR)/las_top_shift_slow.lib
+	@mkdir -p $(BUILD_DIR)/flow
+	awk '/pin\("scan_in\[40\]"\)/ { found = 1 } found && sub(/scan_clk_phase1/, "scan_clk_phase2") { found = 0 } 1' \
+	  $(TOP_VIEWS_DIR)/las_top_shift_slow.lib > $(BUILD_DIR)/flow/las_top_shift_moved.lib
+	for lib in $(TOP_VIEWS_DIR)/las_top_slow.lib $(BUILD_DIR)/flow/las_top_shift_moved.lib; do \
+	  if ( $(call check_top_view,$$lib,shift) ); then echo "no failure on $$lib"; exit 1; fi; \
+	done
+	@echo "check-views-las_top-bad-case: both failed, as they must"
 
 # Views of the placed partition for the top, one corner a session, from
 # the SDC without its driving cells: with several corners loaded every view
