@@ -17,6 +17,8 @@ import sys
 from collections import Counter, defaultdict, deque
 from pathlib import Path
 
+import spares
+
 INSTANCE_RE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN_RE = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
@@ -134,6 +136,41 @@ def synthesized_units(cells, level):
     return found, counts
 
 
+def control_mix(cells, level):
+    """Cell families of the control logic: registers outside the datapath, and
+    the gates whose first register downstream is one of them."""
+    loads = defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if not is_output(pin):
+                loads[net].append(name)
+
+    def register(name):
+        return re.match(r"(SDF|DFF|DLL|ICG)", cells[name][0]) is not None or cells[name][0].startswith(MACROS)
+
+    def first_register(start):
+        seen = {start}
+        queue = deque(load for pin, net in cells[start][1].items() if is_output(pin) for load in loads.get(net, []))
+        while queue:
+            name = queue.popleft()
+            if name in seen or name not in cells:
+                continue
+            seen.add(name)
+            if register(name):
+                return name
+            queue.extend(load for pin, net in cells[name][1].items() if is_output(pin) for load in loads.get(net, []))
+        return None
+
+    mix = Counter()
+    for name, (master, _) in cells.items():
+        if master.startswith(MACROS):
+            continue
+        target = name if register(name) else first_register(name)
+        if target and not cells[target][0].startswith(MACROS) and not spares.DATAPATH[level].search(target):
+            mix[re.sub(r"x\w+$", "", re.sub(r"_ASAP7_75t_\w+$", "", master))] += 1
+    return mix
+
+
 def classify(name, synthesized):
     if name in synthesized:
         return "synthesized logic"
@@ -157,6 +194,7 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--final", required=True, help="final netlist")
     parser.add_argument("--label", default="", help="the run that made the netlists")
+    parser.add_argument("--mix", action="store_true", help="also the cell families of the synthesized control logic")
     args = parser.parse_args()
 
     synth = read_netlist(args.synth)
@@ -179,6 +217,13 @@ def main():
     print(table(f"{args.level}: final cells by class ({args.label})", ["class", "cells", "share"], rows))
     if others:
         print(f"other: {len(others)} cells, for example {', '.join(others[:8])}")
+    if args.mix:
+        mix = control_mix(synth, args.level)
+        total = sum(mix.values())
+        rows = [[family, f"{count:,}", f"{100.0 * count / total:.1f}%"] for family, count in mix.most_common()]
+        rows.append(["all", f"{total:,}", "100%"])
+        print(table(f"{args.level}: synthesized control logic by cell family ({args.label})",
+                    ["family", "cells", "share"], rows))
 
 
 if __name__ == "__main__":
