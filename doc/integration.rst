@@ -11,12 +11,13 @@ this page name the run that made them (the records are in ``runs/``).
 Figures that rest on the SRAM models are estimates, because the models
 have a typical view only.
 
-The layouts described here are those of release 1.3: the partition of
-run 15, unchanged since, and the top of run 23, whose spine is 61.56 um
-high. Run 23 passed the top's sign-off under the functional, shift and
-memory-test loads and every check of the project's own, and run 24, the
-release run of release 1.3 from a clean checkout, rebuilt both layouts
-byte for byte and passed at both levels under all three loads.
+The layouts described here are those of release 1.4, which adds spare
+cells to both levels for metal-only fixes (*ECO provision*), with the
+top's global placement kept out of the spine between the write port and
+the page-table macro. The outlines, pins, grid and bumps are those of
+release 1.3. Figures on this page are from the layouts of run 27 and
+their sign-off runs (run 28), which the release run (run 29) rebuilt from
+a clean checkout.
 
 Hand-off views
 --------------
@@ -50,6 +51,8 @@ final layouts and the sign-off runs.
      - constraints by level and mode (``func``, ``shift``, ``capture``, ``bist``), with those of the views and of the layout
    * - ``las_top_pin_order.csv``, ``las_part_pin_order.csv``
      - each port with its edge, order along the edge, layer and position
+   * - ``las_top_spares.csv``, ``las_part_spares.csv``
+     - every spare cell with its cell, place, orientation and cluster (see *ECO provision*)
    * - ``LEVEL_ir-func_NET.png``, ``LEVEL_ir-shift_NET.png``, ``LEVEL_ir-bist_NET.png``
      - static drop maps under the functional, the shift and the memory-test load, red at the level's limit (estimates, pessimistic in the bank load)
    * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``, ``LEVEL_ir-bist_NET_worst.csv``
@@ -216,7 +219,7 @@ The specification's limit is 3% at 1.25 times the heaviest load, which is
 bumps as ideal sources. The drop in the bumps, the package and the chip's
 grid is not in these figures and has no share of the 2.4%.
 
-.. list-table:: Static drop, partition runs 15 and 18, top run 23 (estimates)
+.. list-table:: Static drop, run 28 (estimates)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -224,20 +227,20 @@ grid is not in these figures and has no share of the 2.4%.
      - las_part, limit 0.4%
      - las_top, limit 2.0%
    * - functional (both streams saturated, random data)
-     - 0.323% at 56.6 mW
-     - 1.90% VDD, 1.25% VSS at 265.3 mW
+     - 0.290% VDD, 0.305% VSS at 56.7 mW
+     - 1.87% VDD, 1.23% VSS at 267.1 mW
    * - shift (four phases, random fill)
      - 0.122% at 28.6 mW
-     - 0.802% VDD, 0.388% VSS at 121.8 mW
+     - 0.795% VDD, 0.388% VSS at 121.9 mW
    * - memory test (all 34 macros under March C- at once)
-     - 0.331% VDD, 0.348% VSS at 55.4 mW
-     - 1.82% VDD, 0.81% VSS at 238.1 mW
+     - 0.309% VDD, 0.327% VSS at 55.4 mW
+     - 1.80% VDD, 0.81% VSS at 238.5 mW
 
 The power is per partition and per copy of the top. Every load counts the
 banks twice (see "Timing and power models"), so these figures are
 pessimistic. Memory test draws less power than the functional load at
-both levels, but in the partition its drop is slightly higher (0.348%
-against 0.323%, at the same worst point), with 47.9 of its 55.4 mW in the
+both levels, but in the partition its drop is slightly higher (0.327%
+against 0.305%, at the same worst point), with most of its 55.4 mW in the
 banks. The default schedule runs at most 18 macros together, so it is
 expected to draw less than all 34 at once; it was not analysed.
 
@@ -277,7 +280,7 @@ Clocks
 ``core_clk`` enters on the south edge and rises to the centre of the
 spine, where a balanced trunk feeds the four partitions and the port
 registers at both ends. The Liberty views carry the insertion delay, and
-the top's registers receive it about 325 ps after the port at SS (run 23).
+the top's registers receive it about 300 ps after the port at SS (run 28).
 
 The four phases must come from one 100 MHz source with rising edges
 2.5 ns apart, phase 0 first. In shift and capture a clock multiplexer in
@@ -285,7 +288,7 @@ front of each tree root selects the phase (two in the top, one in each
 partition). The constraints take the phases as ideal at the pins, so any
 skew between them at the pins must fit in the 300 ps uncertainty and the
 capture margin of the paths between the top and the partitions. The top's
-worst shift and capture setup slack was +225 ps at SS in run 23.
+worst shift and capture setup slack was +438.5 ps at SS in run 28.
 
 The clock multiplexers are plain AND-OR gates and are not glitch-free.
 ``scan_mode`` should therefore change only while ``core_clk``, ``reg_clk``
@@ -556,7 +559,7 @@ each flop.
      - no
      - ``scan_in[67:60]``, ``scan_out[67:60]``
 
-Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 23 the
+Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 28 the
 project's scan shift check passed 484 shift cycles of random data through
 all 68 chains of the final netlist on four phases.
 
@@ -639,6 +642,62 @@ write, the synchronizers in each direction and the polling come on top.
 Run 12's bench saw done within 3,150 core cycles all at once (7 polls of
 ``MBIST_STATUS``) and within 5,758 with the default schedule (13 polls).
 
+ECO provision
+-------------
+
+Both levels carry spare cells in their base layers for a fix of a few
+gates and one or two flip-flops in the control logic by a change of metal
+and vias alone. The spares stand in clusters, placed and fixed right after
+global placement, with every input tied to the cluster's tie-low cell (the
+set and reset of the top's DFFASRHQNx1 to its tie-high cell) and every
+output open. They are on no scan chain and no clock tree, because their
+clock pins are tied low. The mix and the derivation of the clusters'
+spacing are in the specification, *Floorplan*, *Spare cells*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 52
+
+   * - level
+     - clusters
+     - cells each
+     - cells, area
+     - cells of one cluster
+   * - las_part
+     - 6
+     - 15
+     - 90, 11.9 um2
+     - 2 SDFHx1, DFFHQNx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, BUFx2, AO22x1, AOI21x1, OAI21x1, TIELOx1, TIEHIx1
+   * - las_top
+     - 17
+     - 19
+     - 323, 43.1 um2
+     - 2 SDFHx1, DFFASRHQNx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, XNOR2x1, 2 INVx1, BUFx2, BUFx4f, AO22x1, AOI21x1, OAI21x1, TIELOx1, TIEHIx1
+
+All spares are RVT. A spare is named ``spare_c<cluster>_<cell>_<index>``
+(``spare_c03_nand2x1_1``), and its cluster's tie nets
+``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``. The hand-off
+lists every spare with its cell, place and orientation
+(``las_part_spares.csv``, ``las_top_spares.csv``). Every register and
+clock gate of the control logic lies within 24 um (Manhattan) of a
+cluster's centre, the reach that one extra gate level at SS allows in a
+tenth of the cycle (floorplan check: 20.38 um in the partition and
+21.01 um at the top on the final layouts of run 27).
+
+A metal-only fix is made on the level's routed database. The spare's pins
+are taken off the tie net and joined to the changed nets, the wires of
+every touched net are removed and routed again incrementally, and the GDS
+is written anew. In the partition such a fix may change the routing layers
+M2 to M6 and the vias V1 to V5. It must leave M1, which holds the cells'
+pins and rails, the M5 and M6 supply straps and the block's pins as they
+are, so that the abstract and the top's layout stay valid. A fix of the
+partition changes all four copies, since the top places one layout four
+times. At the top a fix may change M2 to M7 and V1 to V6, and leaves M1,
+the spine's M5 and M6 straps, the M7 to M9 grid and the pins unchanged.
+A spare flip-flop takes its clock from the nearest leaf of the tree, so
+the skew it adds must be checked by sign-off. The layouts of release 1.4
+are the base for such a fix.
+
 Timing and power models
 -----------------------
 
@@ -658,7 +717,7 @@ Timing and power models
   3.0 mW of each bank to the internal power of the bank's Liberty view, so
   a bank counts about 5.9 mW where the specification takes 3.0 mW. In
   run 15 the partition's functional load was 56.6 mW, of which 47.1 mW was
-  in the banks. The shift load was 28.6 mW, although the banks' chip enables
+  in the banks, and in run 28 it was 56.7 mW. The shift load was 28.6 mW, although the banks' chip enables
   are off in shift, because the 3.0 mW per bank is still added. The drop
   figures are therefore pessimistic.
 

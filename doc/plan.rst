@@ -487,6 +487,20 @@ as the nets that cross a vertical cut through the spine.
   used), and global routing's first pass ended with a total overflow of
   3,631, nearly all in the macro's column (run 22). At 228 rows it ended
   with 82, and the detailed route was clean (run 21).
+- Placement beside the page-table macro. Global placement sees the
+  macro's pins but not that it blocks M1 to M4 over 42 um of height. On
+  the partition views of release 1.4 it put the 64 descriptor-valid flags
+  and the page-table's test engine west of the macro, though the macro's
+  pins face the centre, and their wires to the allocator crossed the
+  column: global routing overflowed by 3,355 there (3,451 without the
+  spare cells, runs 25 and 26). A soft placement blockage over the
+  spine's height from x = 60 um to the macro's keep-out
+  (``LAS_WEST_GUIDE_X``) keeps global placement out of that stretch,
+  where only repeaters of the through traffic belong, and repair still
+  places them there. With it the same logic lands at the centre, global
+  routing starts with 968 overflows and ends with one edge over capacity,
+  and setup repair at global route adds 96 buffers instead of 3,026
+  (run 27).
 - Read path. The descriptor macro stays at the centre, so R2 keeps its
   place, and R3, the page-table macro's address, moves with the macro. The
   path from the descriptor's output through the base-plus-wave adder to
@@ -518,6 +532,143 @@ as the nets that cross a vertical cut through the spine.
 The spine's height is thus 228 rows, four more than the pins need, for
 the wires that pass the page-table macro. The die is 330.12 x 192.78 um,
 63,641 um2, 7.0% below release 1.2's 68,454 um2.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare cells in its base layers, so that a late fix of a
+few gates and one or two flip-flops in the control logic can be made by
+changing metal and vias alone. The block is placed 48 times on the chip,
+and a new placement would need a new set of base masks.
+
+Control logic is every register and clock gate outside the wide datapath
+registers (the staging buffer's data and the read response in the
+partition, the write beat, read response and combine registers at the
+top): the per-bank arbitration, the staging buffer's control and the bank
+clock gates in the partition, and the handle allocator, launch scoreboard,
+register bank, read and write port control, TAP and memory-test
+controller at the top. The partition has 292 such registers and the top
+1,593 (run 27).
+
+Mix. The spares are taken from the cells that the control logic uses
+(``scripts/cell_counts.py --mix`` counts its synthesized cells by family:
+1,923 in the partition and 6,411 at the top). Synthesis builds it from
+scan flip-flops, inverters (a quarter of the control cells), AND-OR gates
+used as multiplexers (AO32 and AO22), wide AND and OR gates and AO21 and
+OA21 forms, with XOR and XNOR gates in the top's counters and
+comparators. Two-input NAND and NOR gates, inverters and AOI21 and OAI21
+gates rebuild any of these in one or two levels. All spares are RVT, the
+Vt of the synthesized control logic, since a metal-only fix cannot change
+a cell's Vt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - cell
+     - las_part
+     - las_top
+     - reason
+   * - ``SDFHx1``
+     - 2
+     - 2
+     - the scan flip-flop of every control register, for one or two new registers that can join a chain by metal
+   * - ``DFFHQNx1``
+     - 1
+     -
+     - the flip-flop that synthesis maps to, for a register outside the chains
+   * - ``DFFASRHQNx1``
+     -
+     - 1
+     - the TAP's flip-flop, reset by ``jtag_trst_n``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - any small function, in the smallest cells
+   * - ``INVx1``
+     - 2
+     - 2
+     - polarity, and with ``AO22x1`` a 2:1 multiplexer
+   * - ``AO22x1``
+     - 1
+     - 1
+     - the multiplexer form that synthesis uses for selects and enables
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     - the AO21 and OA21 forms of the control logic
+   * - ``AND2x2``, ``OR2x2``, ``XNOR2x1``
+     -
+     - 1 each
+     - the top's decode, counters and comparators (134 XOR and XNOR gates)
+   * - ``BUFx2``
+     - 1
+     - 1
+     - a repeater or a hold delay on a rerouted net
+   * - ``BUFx4f``
+     -
+     - 1
+     - a repeater for the spine's longer wires
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+     - the tie-low cell ties the cluster's inputs, the tie-high cell the TAP flip-flop's set and reset (a spare constant in the partition)
+   * - cells, area of one cluster
+     - 15, 1.98 um2
+     - 19, 2.54 um2
+     -
+
+Reach. A fix routes from the logic beside a register to a cluster and
+back. At SS an x1 gate drives about 6.5 ps/fF and a signal wire has
+0.173 fF/um, so each um of distance costs 2 x 0.173 x 6.5 = 2.25 ps over
+the two legs (the wire's own RC adds 1 ps at 20 um). A fix may take a
+tenth of the cycle, 94 ps, from the path that it changes. The slowest
+gate of the mix, ``AO22x1``, takes 39 ps at SS with a light load, which
+leaves 55 ps for the detour, so every control register must lie within
+24 um (Manhattan) of a cluster (``LAS_SPARE_REACH``).
+
+Clusters. The sites are a greedy cover of the control registers in the
+global placement to which the spares are added, at a radius of 20 um, so
+that legalization and repair can move a register 4 um before the reach
+is lost (``scripts/spare_sites.py``, which writes ``LAS_SPARE_SITES`` into
+the level's configuration). The spares come after global placement, so
+that placement is the one the sites were derived from. A change ahead of
+it, such as new partition views at the top, moves the control registers,
+and the sites must be generated again. The floorplan check fails on the
+reach until they are (run 25). A cluster fills four rows, 2.16 um wide in the
+partition, where it must fit the bank channels, and 2.70 um at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - level
+     - clusters
+     - places
+   * - las_part
+     - 6
+     - four in the bank channels 16 to 25 um below the bank clock gates, which stand at the channels' far ends, and two in the band of logic at x = 113 and 150 um, where the arbitration and staging control sit
+   * - las_top
+     - 17
+     - two at the west end (write port control), eleven at the centre between x = 163 and 232 um (allocator, scoreboard, register port, TAP, clock and memory-test control) and four towards the east end (read port control)
+
+Area. The partition's spares take 6 x 1.98 = 11.9 um2, 0.47% of its cell
+area, and the top's 17 x 2.54 = 43.1 um2, 0.8%. Utilization counts the
+spares as placed cells. The partition held 54.03% in release 1.3 (run 24),
+so the spares add 0.26 points, and with 4.6 um2 more from repair and the
+tree it came out at 54.38% (run 25). That is still 54%, so the
+partition's outline, the top's outline and both die-area goals are
+unchanged. The margin to 54.5% is about 5 um2, so a later change that adds
+cells to the partition must derive its height again.
+
+Placement. Each cluster is fixed before legalization, its inputs are tied to its
+tie-low cell (the set and reset of the TAP flip-flop to its tie-high cell)
+and its outputs are left open. The gates and the tie nets are kept from
+repair with dont_touch. The flip-flops cannot be, because the clock tree
+builder refuses a dont_touch flip-flop, but their clock pins are tied low,
+so no tree and no timing path reaches them. The chains are stitched before
+the spares exist, so no spare joins a chain, and the scan shift check
+lists the spare flip-flops as outside the chains by design.
 
 Power grid and IR drop
 ----------------------

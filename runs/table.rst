@@ -283,3 +283,43 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,465 and 4,945
+   * - 25: spare cells in both levels, sites from release 1.3's placements
+     - ``25e7224`` without the blockage, release 1.3's sites at the top
+     - both
+     - final layouts, sign-off ``slack`` only; the top's spare reach failed
+     - +36.5 and +11.6
+     - 0
+     - +15.0 and +15.2
+     - partition (35); top 1,727 gcells (3,369)
+     - 0
+     - 2,482 and 5,335 (flow, with taps)
+   * - 26: top without spares on run 25's partition
+     - ``5d8ad01``, run 25's partition
+     - las_top
+     - global route, stopped there
+     - not read
+     - not read
+     - not read
+     - (3,451)
+     - not routed
+     - not read
+   * - 27: top with the soft blockage west of the page-table macro, spare sites generated again
+     - ``ea377cc``
+     - las_top
+     - final layout; sign-off ``slack`` and ``electrical``
+     - +34.4
+     - 0
+     - +13.1
+     - 900 gcells (968)
+     - 0
+     - 5,045
+   * - 28: sign-off of the layouts with spares, recorded, three loads, own checks
+     - ``07c2c75``
+     - both
+     - whole sign-off: PASS at both levels, own checks pass
+     - +36.5 and +34.4
+     - 0
+     - +15.0 and +13.1
+     - partition (35); top 900 gcells (968)
+     - 0
+     - 2,482 and 5,045
