@@ -10,7 +10,8 @@ record *Protocol models*, CR1 to CR5 from reading the landed design at
 closure (run records 12 and 13), and FR1 to FR7 from the review of the
 revised floorplan of release 1.3 (a spine of 61.56 um with the page-table
 macro in its west half), given only the requirements and the revised
-specification. Bench runs are named by their ``+test`` argument.
+specification, and SP1 to SP8 from a review of the spare cells of release
+1.4 against its final layouts. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +323,70 @@ specification. Bench runs are named by their ``+test`` argument.
        which differ (47 ps against 30 ps).
      - Text corrected to 47 ps, the bound that sign-off applies.
      - Sign-off ``clocks`` (port skew, at most 0.04715 ns)
+   * - SP1
+     - serious
+     - The reach of 24 um was derived from a light load and a sharp input
+       slew, and without the derate. With the slew of the rerouted wire
+       and the 5% derate, one spare ``NAND2x1`` at 24 um costs about
+       103 ps and an ``AO22x1`` about 116 ps, over the tenth of the cycle.
+     - Derivation redone from the SS Liberty tables (specification,
+       *Spare cells*): the 94 ps reach 21 um with the two-input gates and
+       17 um with the ``AO22x1``. The clusters stand within 20 um of every
+       control register (farthest 21.01 um on the final layouts), so the
+       layouts were kept, and a fix farther out needs more slack or a
+       repeater. Listed as open in the README.
+     - Floorplan check (reach), run 27
+   * - SP2
+     - serious
+     - The mix has no three-input gate, although AO32, five-input AND and
+       OR and OA332 forms make up about a third of the control logic, so
+       such a fix takes two or three spare levels.
+     - Text corrected. Not changed in release 1.4: three-input gates need
+       a new placement. Listed as open.
+     - ``scripts/cell_counts.py --mix``
+   * - SP3
+     - minor
+     - The clusters follow the area, not the register count: one partition
+       cluster serves 241 of 292 control registers and the four
+       bank-channel clusters only the 8 bank clock gates.
+     - Listed as open. A second fix near that cluster uses the next one,
+       about 25 um away.
+     - Floorplan check (reach)
+   * - SP4
+     - minor
+     - Each tie-low cell drives its cluster's 31 or 38 inputs, and the
+       router warns of it in three steps, unrecorded.
+     - The warning is recorded as expected in ``tools/README.rst``: the
+       tie nets are under dont_touch, the tie cells have no capacitance
+       limit, and sign-off's electrical check passed.
+     - Sign-off ``electrical``, run 28
+   * - SP5
+     - minor
+     - The tie cells carry no dont_touch of their own, and no check can
+       see dont_touch, which the DEF does not hold.
+     - Listed as open. The tie cells are fixed in place, and the spread
+       and tie checks found every one in its cluster on the final
+       layouts.
+     - Floorplan check (spread, ties)
+   * - SP6
+     - serious
+     - The ECO provision did not say that the flow's own ECO stage
+       legalizes and adds hold buffers, nor that the grid's via stacks are
+       supply shapes that must stay.
+     - Integration notes, *ECO provision*: a metal-only fix routes alone,
+       keeps every supply shape on every layer, and is checked against the
+       placement and the GDS layers up to M1. Untried on these layouts.
+     - None yet
+   * - SP7
+     - minor
+     - Several figures did not match the run records (3,355 for 3,369
+       overflows, 3,026 for 3,088 buffers, the channel clusters' distance
+       to the clock gates, the clusters' filled width).
+     - Corrected in the specification and the README.
+     - Run records 25 to 27
+   * - SP8
+     - minor
+     - The partition's loss of 40 ps of setup was put on the spares
+       without a partition built without them.
+     - Run record 25 and the README now say the cause was not isolated.
+     - None

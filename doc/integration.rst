@@ -679,24 +679,35 @@ All spares are RVT. A spare is named ``spare_c<cluster>_<cell>_<index>``
 ``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``. The hand-off
 lists every spare with its cell, place and orientation
 (``las_part_spares.csv``, ``las_top_spares.csv``). Every register and
-clock gate of the control logic lies within 24 um (Manhattan) of a
-cluster's centre, the reach that one extra gate level at SS allows in a
-tenth of the cycle (floorplan check: 20.38 um in the partition and
-21.01 um at the top on the final layouts of run 27).
+clock gate of the control logic lies within 21.01 um (Manhattan) of a
+cluster's centre on the final layouts of run 27 (20.38 um in the
+partition), and the floorplan check holds them within 24 um. At SS one
+spare ``NAND2x1`` or ``INVx1`` at 20 um costs a path about 89 ps with the
+derate, and an ``AO22x1`` about 103 ps (specification, *Spare cells*).
 
-A metal-only fix is made on the level's routed database. The spare's pins
-are taken off the tie net and joined to the changed nets, the wires of
-every touched net are removed and routed again incrementally, and the GDS
-is written anew. In the partition such a fix may change the routing layers
-M2 to M6 and the vias V1 to V5. It must leave M1, which holds the cells'
-pins and rails, the M5 and M6 supply straps and the block's pins as they
-are, so that the abstract and the top's layout stay valid. A fix of the
-partition changes all four copies, since the top places one layout four
-times. At the top a fix may change M2 to M7 and V1 to V6, and leaves M1,
-the spine's M5 and M6 straps, the M7 to M9 grid and the pins unchanged.
-A spare flip-flop takes its clock from the nearest leaf of the tree, so
-the skew it adds must be checked by sign-off. The layouts of release 1.4
-are the base for such a fix.
+A metal-only fix is made on the level's routed database by routing alone.
+The spare's pins are taken off the tie net and joined to the changed nets,
+the wires of every touched net are removed and routed again incrementally,
+and the GDS is written anew. The flow's own ECO stage is not such a
+procedure, because it legalizes the placement again and adds hold
+buffers. In the partition a fix may change the signal wires on M2 to M6
+and the vias V1 to V5. It must leave M1, which holds the cells' pins,
+every supply shape on every layer (the M1 and M2 rails, the M5 and M6
+straps and the grid's via stacks) and the block's pins as they are, so
+that the abstract and the top's layout stay valid. A fix of the partition
+changes all four copies, since the top places one layout four times, and
+needs new partition views and a new top timing run. At the top a fix may
+change the signal wires on M2 to M7 and the vias V1 to V6, with the same
+supply shapes, the M7 to M9 grid and the pins unchanged. A fix should be
+checked to leave the placement as it was (the DEF's components) and the
+layers up to M1 of the GDS unchanged.
+
+A spare flip-flop takes its clock from a leaf of the tree near its
+cluster. That moves the arrival of the leaf's other registers, from whose
+mean the port budgets count, so sign-off must time the level again. The
+bank channels' clusters lie next to gated bank clocks, which suit only a
+register of that bank. The layouts of release 1.4 are the base for such a
+fix.
 
 Timing and power models
 -----------------------

@@ -492,15 +492,15 @@ as the nets that cross a vertical cut through the spine.
   the partition views of release 1.4 it put the 64 descriptor-valid flags
   and the page-table's test engine west of the macro, though the macro's
   pins face the centre, and their wires to the allocator crossed the
-  column: global routing overflowed by 3,355 there (3,451 without the
+  column: global routing overflowed by 3,369 there (3,451 without the
   spare cells, runs 25 and 26). A soft placement blockage over the
   spine's height from x = 60 um to the macro's keep-out
   (``LAS_WEST_GUIDE_X``) keeps global placement out of that stretch,
   where only repeaters of the through traffic belong, and repair still
   places them there. With it the same logic lands at the centre, global
   routing starts with 968 overflows and ends with one edge over capacity,
-  and setup repair at global route adds 96 buffers instead of 3,026
-  (run 27).
+  and setup repair at global route adds 96 buffers instead of 3,088
+  (runs 25 and 27).
 - Read path. The descriptor macro stays at the centre, so R2 keeps its
   place, and R3, the page-table macro's address, moves with the macro. The
   path from the descriptor's output through the base-plus-wave adder to
@@ -557,7 +557,9 @@ scan flip-flops, inverters (a quarter of the control cells), AND-OR gates
 used as multiplexers (AO32 and AO22), wide AND and OR gates and AO21 and
 OA21 forms, with XOR and XNOR gates in the top's counters and
 comparators. Two-input NAND and NOR gates, inverters and AOI21 and OAI21
-gates rebuild any of these in one or two levels. All spares are RVT, the
+gates rebuild the two-input forms in one or two levels, and the AO32,
+five-input and OA332 forms in two or three, since the mix has no
+three-input gate. All spares are RVT, the
 Vt of the synthesized control logic, since a metal-only fix cannot change
 a cell's Vt.
 
@@ -592,7 +594,7 @@ a cell's Vt.
    * - ``AO22x1``
      - 1
      - 1
-     - the multiplexer form that synthesis uses for selects and enables
+     - a 2:1 multiplexer with an inverter, and AO32, the form that synthesis prefers for selects and enables, with one input tied high
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
      - 1 each
@@ -619,13 +621,20 @@ a cell's Vt.
      -
 
 Reach. A fix routes from the logic beside a register to a cluster and
-back. At SS an x1 gate drives about 6.5 ps/fF and a signal wire has
-0.173 fF/um, so each um of distance costs 2 x 0.173 x 6.5 = 2.25 ps over
-the two legs (the wire's own RC adds 1 ps at 20 um). A fix may take a
-tenth of the cycle, 94 ps, from the path that it changes. The slowest
-gate of the mix, ``AO22x1``, takes 39 ps at SS with a light load, which
-leaves 55 ps for the detour, so every control register must lie within
-24 um (Manhattan) of a cluster (``LAS_SPARE_REACH``).
+back, and may take a tenth of the cycle, 94 ps, from the path that it
+changes. At SS a signal wire has 0.173 fF/um and an x1 gate drives about
+6.5 ps/fF, so the driver of the rerouted net loses about 1.1 ps per um
+of distance, and the spare gate sees the slower slew of that wire and
+drives the same length again. From the SS Liberty tables, with the
+driver a ``NAND2x1`` and the 5% late derate, one spare ``NAND2x1`` or
+``INVx1`` costs 54 and 48 ps at 10 um, 89 and 83 ps at 20 um, and 103 and
+97 ps at 24 um, and an ``AO22x1`` 70, 103 and 116 ps. The 94 ps thus
+reach 21 um with the two-input gates and inverters and 17 um with the
+``AO22x1``. The clusters are set at 20 um from every control register
+(below), and the floorplan check holds each register within 24 um
+(``LAS_SPARE_REACH``), which leaves 4 um for legalization and repair. A
+fix farther out, or with the ``AO22x1`` beyond 17 um, needs that much more
+slack on its path or a repeater from the cluster.
 
 Clusters. The sites are a greedy cover of the control registers in the
 global placement to which the spares are added, at a radius of 20 um, so
@@ -635,8 +644,9 @@ the level's configuration). The spares come after global placement, so
 that placement is the one the sites were derived from. A change ahead of
 it, such as new partition views at the top, moves the control registers,
 and the sites must be generated again. The floorplan check fails on the
-reach until they are (run 25). A cluster fills four rows, 2.16 um wide in the
-partition, where it must fit the bank channels, and 2.70 um at the top.
+reach until they are (run 25). A cluster takes four rows within a width
+of 2.16 um in the partition, where it must fit the bank channels, and
+2.70 um at the top, of which its cells fill 1.84 and 2.43 um.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +657,7 @@ partition, where it must fit the bank channels, and 2.70 um at the top.
      - places
    * - las_part
      - 6
-     - four in the bank channels 16 to 25 um below the bank clock gates, which stand at the channels' far ends, and two in the band of logic at x = 113 and 150 um, where the arbitration and staging control sit
+     - four in the bank channels 15 to 21 um below the bank clock gates, which stand at the channels' far ends, and two in the band of logic at x = 113 and 150 um, where the arbitration and staging control sit
    * - las_top
      - 17
      - two at the west end (write port control), eleven at the centre between x = 163 and 232 um (allocator, scoreboard, register port, TAP, clock and memory-test control) and four towards the east end (read port control)
@@ -664,9 +674,10 @@ cells to the partition must derive its height again.
 Placement. Each cluster is fixed before legalization, its inputs are tied to its
 tie-low cell (the set and reset of the TAP flip-flop to its tie-high cell)
 and its outputs are left open. The gates and the tie nets are kept from
-repair with dont_touch. The flip-flops cannot be, because the clock tree
-builder refuses a dont_touch flip-flop, but their clock pins are tied low,
-so no tree and no timing path reaches them. The chains are stitched before
+repair with dont_touch, and every spare is fixed in place. The flip-flops
+are left without dont_touch, since the clock tree builder is known to stop
+on a dont_touch flip-flop (not tried here), but their clock pins are tied
+low, so no tree and no timing path reaches them. The chains are stitched before
 the spares exist, so no spare joins a chain, and the scan shift check
 lists the spare flip-flops as outside the chains by design.
 

@@ -16,8 +16,9 @@ into ``u_write.entry_pending[42]``, has +36.5 ps against +76.5 ps in
 release 1.3, because the capture register's leaf of the tree now arrives
 31 ps before the mean arrival from which the port budget counts. The
 clusters in the band of logic sit among the staging buffer's control
-registers, so legalization and the tree around them differ; the spares
-themselves are on no path.
+registers, and legalization and the tree around them changed, though the
+spares themselves are on no path. No partition was built without spares,
+so that cause was not isolated.
 
 .. list-table::
    :header-rows: 1

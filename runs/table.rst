@@ -323,3 +323,13 @@ and the spine macros rest on their typical-only models.
      - partition (35); top 900 gcells (968)
      - 0
      - 2,482 and 5,045
+   * - 29: release 1.4, make signoff from a clean checkout of ``07c2c75``, 108 minutes
+     - ``07c2c75``
+     - both
+     - make signoff with the release bars from an empty build, three loads: PASS at both levels, die-area goal met, own checks pass; make handoff passed
+     - +36.5 and +34.4
+     - 0
+     - +15.0 and +13.1
+     - not read
+     - 0
+     - 2,482 and 5,045
