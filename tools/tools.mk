@@ -42,10 +42,19 @@ las_part_macros = fakeram_256x64
 las_top_macros = fakeram7_256x32 fakeram7_64x28
 las_top_blackboxes = las_part
 
+# Revision 2 of the top: the top's RTL with the ECO's patches applied (a copy in
+# build/las_top_rev2/src), synthesized as las_top into build/las_top_rev2/synth.
+REVISIONS ?= las_top_rev2
+las_top_rev2_top = las_top
+las_top_rev2_macros = $(las_top_macros)
+las_top_rev2_blackboxes = $(las_top_blackboxes)
+SYNTH_DESIGNS = $(LEVELS) $(REVISIONS)
+design_top = $(or $($(1)_top),$(1))
+
 # RTL from designs/NAME.json, unless NAME_rtl is given
 json_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(" ".join(value) if isinstance(value, list) else value)' $(1) 2>/dev/null)
-$(foreach level,$(LEVELS),$(eval $(level)_json ?= designs/$(level).json))
-$(foreach level,$(LEVELS),$(eval $(level)_rtl ?= $(call json_field,$($(level)_json),["files"])))
+$(foreach level,$(SYNTH_DESIGNS),$(eval $(level)_json ?= designs/$(level).json))
+$(foreach level,$(SYNTH_DESIGNS),$(eval $(level)_rtl ?= $(call json_field,$($(level)_json),["files"])))
 
 # synthesis: build/NAME/synth/NAME.v and NAME.sdc, the functional constraints in one file;
 # the settings file changes, and synthesis runs again, when the source list or libraries do
@@ -55,20 +64,20 @@ build/$(1)/synth_settings.txt: FORCE
 	@echo "$$($(1)_rtl) | $$($(1)_blackboxes) | $$(cell_libs) $$(call macro_libs,$(1))" | cmp -s - $$@ || \
 	  echo "$$($(1)_rtl) | $$($(1)_blackboxes) | $$(cell_libs) $$(call macro_libs,$(1))" > $$@
 
-build/$(1)/synth/$(1).v build/$(1)/synth/$(1).sdc &: build/$(1)/synth_settings.txt tools/synth.tcl tools/tools.mk $$($(1)_rtl) $$(wildcard $$($(1)_json)) constraints/$(1)_func.sdc $$(wildcard constraints/$(1)/*.sdc)
+build/$(1)/synth/$(call design_top,$(1)).v build/$(1)/synth/$(call design_top,$(1)).sdc &: build/$(1)/synth_settings.txt tools/synth.tcl tools/tools.mk $$($(1)_rtl) $$(wildcard $$($(1)_json)) constraints/$(call design_top,$(1))_func.sdc $$(wildcard constraints/$(call design_top,$(1))/*.sdc)
 	@test -n "$$($(1)_rtl)" || { echo "no RTL for $(1): $$($(1)_json) has no files and $(1)_rtl is not set"; exit 1; }
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
-	SYNTH_DESIGN=$(1) SYNTH_DIR=build/$(1)/synth SYNTH_SDC=constraints/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_DESIGN=$(call design_top,$(1)) SYNTH_DIR=build/$(1)/synth SYNTH_SDC=constraints/$(call design_top,$(1))_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_RTL="$$($(1)_rtl)" SYNTH_BLACKBOXES="$$($(1)_blackboxes)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$$(cell_libs) $$(call macro_libs,$(1))" SYNTH_LEFS="$$(cell_lefs) $$(call macro_lefs,$(1))" \
 	$(GATESYN) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 || { tail -n 30 build/$(1)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" build/$(1)/synth/synth.log
 
 .PHONY: synth-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): build/$(1)/synth/$(call design_top,$(1)).v
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(SYNTH_DESIGNS),$(eval $(call synth_rules,$(level))))
 
 # equivalence of a netlist with the RTL; EQCHECK_NETLIST picks another netlist than synthesis's
 # own, EQCHECK_HOLD holds inputs (scan_en=0) and EQCHECK_REMOVE drops outputs (scan_out)
@@ -76,12 +85,12 @@ las_part_clocks = core_clk scan_clk
 las_top_clocks = core_clk reg_clk jtag_tck scan_clk_phase0 scan_clk_phase1 scan_clk_phase2 scan_clk_phase3
 
 define eqcheck_rules
-build/$(1)/eqcheck/passed: tools/eqcheck_job.tcl build/$(1)/synth/$(1).v $$($(1)_rtl) $$(EQCHECK_NETLIST)
+build/$(1)/eqcheck/passed: tools/eqcheck_job.tcl build/$(1)/synth/$(call design_top,$(1)).v $$($(1)_rtl) $$(EQCHECK_NETLIST)
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck
-	EQCHECK_DESIGN=$(1) EQCHECK_DIR=$$$$(realpath build/$(1)/eqcheck) \
-	EQCHECK_NETLIST=$$(or $$(EQCHECK_NETLIST),build/$(1)/synth/$(1).v) EQCHECK_STAGES=build/$(1)/synth/stages \
-	EQCHECK_RTL="$$($(1)_rtl)" EQCHECK_BLACKBOXES="$$($(1)_blackboxes)" EQCHECK_CLOCKS="$$($(1)_clocks)" \
+	EQCHECK_DESIGN=$(call design_top,$(1)) EQCHECK_DIR=$$$$(realpath build/$(1)/eqcheck) \
+	EQCHECK_NETLIST=$$(or $$(EQCHECK_NETLIST),build/$(1)/synth/$(call design_top,$(1)).v) EQCHECK_STAGES=build/$(1)/synth/stages \
+	EQCHECK_RTL="$$($(1)_rtl)" EQCHECK_BLACKBOXES="$$($(1)_blackboxes)" EQCHECK_CLOCKS="$$($(call design_top,$(1))_clocks)" \
 	EQCHECK_LIBS="$$(eqcheck_cell_libs) $$(call macro_libs,$(1))" EQCHECK_HOLD="$$(EQCHECK_HOLD)" EQCHECK_REMOVE="$$(EQCHECK_REMOVE)" \
 	EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) GATESYN=$(GATESYN) \
 	tclsh tools/eqcheck_job.tcl
@@ -94,7 +103,7 @@ build/$(1)/eqcheck/passed: tools/eqcheck_job.tcl build/$(1)/synth/$(1).v $$($(1)
 .PHONY: eqcheck-$(1)
 eqcheck-$(1): build/$(1)/eqcheck/passed
 endef
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+$(foreach level,$(SYNTH_DESIGNS),$(eval $(call eqcheck_rules,$(level))))
 
 # RTL simulation of the bench in designs/NAME.json, one run for each plusargs entry
 SIM_MODELS ?= $(wildcard tb/macros/*.sv tb/cells/*.sv)
@@ -117,7 +126,7 @@ sim-$(1):
 	    && tail -n 1 $$$$log | grep -qx "BENCH PASS" || { tail -n 20 $$$$log; exit 1; }; \
 	done < build/$(1)/sim/runs.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call sim_rules,$(level))))
+$(foreach level,$(SYNTH_DESIGNS),$(eval $(call sim_rules,$(level))))
 
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level))
-$(foreach level,$(LEVELS),$(eval equiv-$(level): eqcheck-$(level)))
+.PHONY: $(foreach level,$(SYNTH_DESIGNS),equiv-$(level))
+$(foreach level,$(SYNTH_DESIGNS),$(eval equiv-$(level): eqcheck-$(level)))
