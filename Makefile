@@ -23,6 +23,32 @@ help:
 	@echo "make handoff   the hand-off views in build/handoff"
 	@echo "make model     the protocol models (outside CI)"
 
+# Revision 2 of the top, a metal-only ECO of release 1.4: the RTL, the bench and
+# the reference model with the patches of eco/las_top_rev2 applied, as copies in
+# the build folder. A copy is rewritten only when its content changes.
+REV2 := las_top_rev2
+REV2_SRC := $(BUILD)/$(REV2)/src
+REV2_PATCHES := $(sort $(wildcard eco/$(REV2)/*.patch))
+REV2_INPUTS := $(sort $(wildcard rtl/*.sv)) tb/las_tb_pkg.sv tb/las_tb.sv model/las_model.py tests/test_model.py
+REV2_COPIES := $(addprefix $(REV2_SRC)/,$(REV2_INPUTS))
+
+.PHONY: rev2-src
+rev2-src: $(REV2_COPIES)
+
+$(REV2_COPIES) &: $(REV2_INPUTS) $(REV2_PATCHES)
+	rm -rf $(REV2_SRC).new
+	mkdir -p $(REV2_SRC).new
+	cp --parents $(REV2_INPUTS) $(REV2_SRC).new/
+	for patch in $(REV2_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch --reject-file=- -d $(REV2_SRC).new -p1 -i $(CURDIR)/$$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	for file in $(REV2_INPUTS); do \
+	  mkdir -p $(REV2_SRC)/$$(dirname $$file); \
+	  cmp -s $(REV2_SRC).new/$$file $(REV2_SRC)/$$file || cp $(REV2_SRC).new/$$file $(REV2_SRC)/$$file; \
+	done
+	rm -rf $(REV2_SRC).new
+
 # simulation
 bench:
 	$(SUBMAKE) tb/bench.mk bench

@@ -311,37 +311,44 @@ $(PART_VIEWS) &: $(BUILD_DIR)/las_part/steps/6_report.def $(FLOW_DIR)/common/vie
 # mode's models have no mode in their names and also time memory test, whose
 # constraints are the functional ones.
 TOP_VIEWS_DIR = $(BUILD_DIR)/las_top/views
-TOP_VIEWS = $(TOP_VIEWS_DIR)/las_top.lef $(TOP_VIEWS_DIR)/las_top_slow.lib $(TOP_VIEWS_DIR)/las_top_fast.lib
 TOP_TEST_MODES = shift capture
-TOP_MODE_VIEWS = $(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(TOP_VIEWS_DIR)/las_top_$(mode)_$(corner).lib))
+top_views = $(1)/las_top.lef $(1)/las_top_slow.lib $(1)/las_top_fast.lib
+top_mode_views = $(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(1)/las_top_$(mode)_$(corner).lib))
+TOP_VIEWS = $(call top_views,$(TOP_VIEWS_DIR))
+TOP_MODE_VIEWS = $(call top_mode_views,$(TOP_VIEWS_DIR))
 
 .PHONY: views-las_top
 views-las_top: $(TOP_VIEWS) $(TOP_MODE_VIEWS)
 
-$(TOP_VIEWS) &: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
+# views of a routed top; arguments: folder, final DEF, further settings of the flow (a variant)
+define top_view_rules
+$(call top_views,$(1)) &: $(2) $(FLOW_DIR)/common/views.tcl \
     $(PROJECT_DIR)/constraints/las_top_views.sdc $(las_top_SDC_PARTS)
-	@mkdir -p $(TOP_VIEWS_DIR)
-	$(las_top_MAKE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=1
-	$(las_top_MAKE) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=0
+	@mkdir -p $(1)
+	$(las_top_MAKE) $(3) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEWS_DIR=$(abspath $(1)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=1
+	$(las_top_MAKE) $(3) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEWS_DIR=$(abspath $(1)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views.sdc VIEWS_LEF=0
+
+$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(eval $(call top_mode_view,$(mode),$(corner),$(1),$(2),$(3)))))
+endef
 
 # test modes: the script names the model after the design and the corner
 # alone, so each session writes into a folder of its own and the model is
 # renamed from there
 define top_mode_view
-$(TOP_VIEWS_DIR)/las_top_$(1)_$(2).lib: $(BUILD_DIR)/las_top/steps/6_report.def $(FLOW_DIR)/common/views.tcl \
+$(3)/las_top_$(1)_$(2).lib: $(4) $(FLOW_DIR)/common/views.tcl \
     $(PROJECT_DIR)/constraints/las_top_views_$(1).sdc $(las_top_SDC_PARTS)
-	rm -rf $(TOP_VIEWS_DIR)/$(1)_$(2)
-	mkdir -p $(TOP_VIEWS_DIR)/$(1)_$(2)
-	$(las_top_MAKE) run CORNERS=$(2) RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) \
-	  VIEWS_DIR=$(abspath $(TOP_VIEWS_DIR)/$(1)_$(2)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views_$(1).sdc VIEWS_LEF=0
-	mv $(TOP_VIEWS_DIR)/$(1)_$(2)/las_top_$(2).lib $$@
-	rm -r $(TOP_VIEWS_DIR)/$(1)_$(2)
+	rm -rf $(3)/$(1)_$(2)
+	mkdir -p $(3)/$(1)_$(2)
+	$(las_top_MAKE) $(5) run CORNERS=$(2) RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) \
+	  VIEWS_DIR=$(abspath $(3)/$(1)_$(2)) VIEWS_SDC=$(PROJECT_DIR)/constraints/las_top_views_$(1).sdc VIEWS_LEF=0
+	mv $(3)/$(1)_$(2)/las_top_$(2).lib $$@
+	rm -r $(3)/$(1)_$(2)
 	@$$(call check_top_view,$$@,$(1))
 endef
 
-$(foreach mode,$(TOP_TEST_MODES),$(foreach corner,slow fast,$(eval $(call top_mode_view,$(mode),$(corner)))))
+$(eval $(call top_view_rules,$(TOP_VIEWS_DIR),$(BUILD_DIR)/las_top/steps/6_report.def,))
 
 # A test mode's view must load in the timer and have clocked arcs against the
 # mode's clocks alone. In shift and capture each of the 68 scan inputs and 68
@@ -472,3 +479,72 @@ define spare_bad_case
 	  grep -q "^FAIL $$check:" $(BUILD_DIR)/flow/$(1).txt || { echo "no failure on $$check in $(1)"; exit 1; }; \
 	done
 endef
+
+# Revision 2 of the top: release 1.4's routed top changed in metal alone. The
+# routing session makes the connections of the ECO map and routes the touched
+# nets with every other net held; their routes are spliced into release 1.4's
+# final DEF, which then runs the flow's final report and GDS steps as the
+# variant rev2 of the top.
+REV2_DIR = $(BUILD_DIR)/las_top_rev2
+REV2_FLOW = FLOW_VARIANT=rev2
+REV2_RESULTS = $(abspath $(BUILD_DIR)/las_top/pnr)/results/asap7/las_top/rev2
+REV2_START = $(BUILD_DIR)/las_top/steps/6_report.def
+REV2_ECO_LAYERS = M2 M4
+
+$(REV2_DIR)/stamps/eco: $(REV2_START) $(FLOW_DIR)/las_top_rev2/eco_map.tcl $(FLOW_DIR)/common/metal_eco.tcl \
+    $(PROJECT_DIR)/scripts/def_splice.py $(las_top_IMPORT_FILES) flow_always
+	$(call write_stamp,$(filter-out flow_always,$^),echo $(REV2_ECO_LAYERS))
+
+$(REV2_DIR)/steps/eco.def: $(REV2_DIR)/stamps/eco
+	@mkdir -p $(REV2_DIR)/eco $(dir $@)
+	$(las_top_MAKE) $(REV2_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
+	  ECO_START_DEF=$(abspath $(REV2_START)) ECO_MAP=$(FLOW_DIR)/las_top_rev2/eco_map.tcl \
+	  ECO_OUT_DEF=$(abspath $(REV2_DIR)/eco/routed.def) ECO_TOUCHED=$(abspath $(REV2_DIR)/eco/touched.txt) \
+	  ECO_LAYERS="$(REV2_ECO_LAYERS)"
+	$(PYTHON) $(PROJECT_DIR)/scripts/def_splice.py $(REV2_START) $(REV2_DIR)/eco/routed.def \
+	  $(REV2_DIR)/eco/touched.txt -o $@
+
+# the spliced DEF stands in for the filled database of the variant
+$(REV2_DIR)/steps/6_report.def: $(REV2_DIR)/steps/eco.def $(FLOW_DIR)/common/read_def.tcl $(FLOW_DIR)/common/layer_rc.tcl
+	@mkdir -p $(REV2_RESULTS)
+	$(las_top_MAKE) $(REV2_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/common/read_def.tcl RUN_LOG_NAME_STEM=read_def \
+	  DEF_FILE=$(abspath $<) ODB_FILE=$(REV2_RESULTS)/6_1_fill.odb
+	cp $(las_top_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_1_fill.sdc
+	$(las_top_MAKE) $(REV2_FLOW) do-6_report
+	cp $(REV2_RESULTS)/6_final.def $@
+
+.PHONY: eco-las_top_rev2 final-las_top_rev2 views-las_top_rev2
+eco-las_top_rev2: $(REV2_DIR)/steps/eco.def
+final-las_top_rev2: $(REV2_DIR)/final/las_top.def $(REV2_DIR)/final/las_top.v $(REV2_DIR)/final/las_top.gds \
+  $(REV2_DIR)/final/las_top.rpt $(REV2_DIR)/final/las_top.png
+
+$(REV2_DIR)/final/las_top.def: $(REV2_DIR)/steps/6_report.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(REV2_DIR)/final/las_top.v: $(REV2_DIR)/steps/6_report.def
+	@mkdir -p $(dir $@)
+	cp $(REV2_RESULTS)/6_final.v $@
+
+$(REV2_DIR)/final/las_top.gds: $(REV2_DIR)/steps/6_report.def $(las_top_GDS_IMPORTS)
+	@mkdir -p $(dir $@)
+	rm -f $(REV2_RESULTS)/6_1_merged.gds $(REV2_RESULTS)/6_final.gds
+	$(las_top_MAKE) $(REV2_FLOW) do-gds
+	cp $(REV2_RESULTS)/6_final.gds $@
+
+$(REV2_DIR)/final/las_top.rpt: $(REV2_DIR)/steps/6_report.def $(FLOW_DIR)/common/report_final.tcl
+	@mkdir -p $(dir $@)
+	$(las_top_MAKE) $(REV2_FLOW) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/common/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final_slow REPORT_FILE=$(abspath $@).slow
+	$(las_top_MAKE) $(REV2_FLOW) run CORNERS=fast RUN_SCRIPT=$(FLOW_DIR)/common/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final_fast REPORT_FILE=$(abspath $@).fast
+	cat $@.slow $@.fast > $@
+
+$(REV2_DIR)/final/las_top.png: $(REV2_DIR)/final/las_top.def $(FLOW_DIR)/common/picture.tcl
+	$(las_top_MAKE) $(REV2_FLOW) run OPENROAD_EXE=$(shell command -v $(LAYOUT_VIEWER)) \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen
+
+REV2_VIEWS_DIR = $(REV2_DIR)/views
+views-las_top_rev2: $(call top_views,$(REV2_VIEWS_DIR)) $(call top_mode_views,$(REV2_VIEWS_DIR))
+$(eval $(call top_view_rules,$(REV2_VIEWS_DIR),$(REV2_DIR)/steps/6_report.def,$(REV2_FLOW)))

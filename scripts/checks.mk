@@ -1,6 +1,7 @@
 # the project's own checks beside sign-off, from the project root:
 #   make -f scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
-# CHECK_STAGE=placed runs them on the placed netlists in place of the final ones
+# CHECK_STAGE=placed runs them on the placed netlists in place of the final ones, and
+# REVISION=las_top_rev2 on that revision of the top, with its RTL, bench and sign-off run
 
 include tools/checks.mk
 
@@ -8,7 +9,11 @@ include tools/checks.mk
 	reset-xprop-netlist reset-xprop-bad-case flat-timing flat-timing-estimated flat-timing-bad-case metrics \
 	metrics-bad-case
 
-CHECKS_DIR ?= build/checks
+REVISION ?=
+TOP_BUILD := $(or $(REVISION),las_top)
+TOP_SIGNOFF ?= $(TOP_BUILD)
+TOP_JSON ?= designs/$(TOP_BUILD).json
+CHECKS_DIR ?= build/$(if $(REVISION),$(REVISION)/)checks
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= build/signoff
@@ -16,11 +21,11 @@ CHECK_SEED ?= 1
 
 # inputs of a stage: final, or placed while the layout is not finished
 CHECK_STAGE ?= final
-stage_file = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final/$(1).$(2),build/$(1)/$(CHECK_STAGE).$(2))
-TOP_NETLIST ?= $(call stage_file,las_top,v)
-PART_NETLIST ?= $(call stage_file,las_part,v)
-TOP_DEF ?= $(call stage_file,las_top,def)
-PART_DEF ?= $(call stage_file,las_part,def)
+stage_file = $(if $(filter final,$(CHECK_STAGE)),build/$(2)/final/$(1).$(3),build/$(2)/$(CHECK_STAGE).$(3))
+TOP_NETLIST ?= $(call stage_file,las_top,$(TOP_BUILD),v)
+PART_NETLIST ?= $(call stage_file,las_part,las_part,v)
+TOP_DEF ?= $(call stage_file,las_top,$(TOP_BUILD),def)
+PART_DEF ?= $(call stage_file,las_part,las_part,def)
 TOP_CHAINS ?= build/las_top/scan_chains.txt
 PART_CHAINS ?= build/las_part/scan_chains.txt
 PART_LEF ?= $(if $(filter final,$(CHECK_STAGE)),build/las_part/views/las_part.lef,build/las_part/abstract/las_part.lef)
@@ -28,7 +33,8 @@ STAGE_DIR = $(CHECKS_DIR)/$(CHECK_STAGE)
 
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
 CELL_MODELS := $(sort $(wildcard tb/cells/*.sv))
-TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/las_top.json"))["files"]))')
+TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(TOP_JSON))
 
 # standard-cell Liberty of every threshold voltage at one corner (TT, SS or FF)
 cell_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
@@ -134,7 +140,7 @@ define mbist_netlist
 	$(call require,$(TOP_NETLIST) $(PART_NETLIST),netlists of the $(CHECK_STAGE) stage)
 	$(call cell_models,$(1))
 	printf '%s\n' rtl/las_pkg.sv $(1)/cells.v $(MACRO_MODELS) $(PART_NETLIST) $(TOP_NETLIST) \
-	  tb/las_tb_pkg.sv tb/las_tb.sv > $(1)/files.f
+	  $(TOP_BENCH) > $(1)/files.f
 	@rm -f $(1)/results.txt
 	@for run in $(2); do \
 	  args="+test=$$(echo $$run | sed 's/+/ +/g')"; \
@@ -226,7 +232,7 @@ flat_libs = $(addprefix $(1)/liberty/,$(notdir $(filter %SEQ_%,$(call cell_libs,
 define flat_session
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(1)/$(2)_$(3) FLAT_LIBS="$(call flat_libs,$(1),$(3))" \
 	FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_PART_NETLIST=$(PART_NETLIST) \
-	FLAT_TOP_SPEF=$(call flat_spef,las_top,$(3)) FLAT_PART_SPEF=$(call flat_spef,las_part,$(3)) \
+	FLAT_TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF),$(3)) FLAT_PART_SPEF=$(call flat_spef,las_part,$(3)) \
 	FLAT_SDC=constraints/las_top_$(2).sdc FLAT_PART_DERATES=constraints/las_part/derates.sdc \
 	FLAT_CLOCKS=$(flat_clocks) FLAT_EXTRA_SDC=$(4) \
 	timeout $(FLAT_TIMEOUT) $(call timing_session,scripts/flat_timing.tcl) > $(1)/$(2)_$(3).log 2>&1; \
@@ -238,7 +244,7 @@ endef
 # arguments: directory, modes, corners, further constraints
 define flat_timing
 	$(call require,$(TOP_NETLIST) $(PART_NETLIST),netlists of the $(CHECK_STAGE) stage)
-	$(call require,$(foreach corner,$(3),$(call flat_spef,las_top,$(corner)) $(call flat_spef,las_part,$(corner))),$(flat_missing))
+	$(call require,$(foreach corner,$(3),$(call flat_spef,$(TOP_SIGNOFF),$(corner)) $(call flat_spef,las_part,$(corner))),$(flat_missing))
 	rm -rf $(1)
 	mkdir -p $(1)/liberty
 	@for lib in $(foreach corner,$(3),$(filter %SEQ_%,$(call cell_libs,$(corner)))); do \
@@ -247,7 +253,7 @@ define flat_timing
 	@$(foreach corner,$(3),$(foreach mode,$(2),$(call flat_session,$(1),$(mode),$(corner),$(4)))) true
 	@grep -v ' done$$' $(1)/summary.txt
 	@echo "netlists: $(TOP_NETLIST) with $(PART_NETLIST) in u_part0 to u_part3"
-	@echo "parasitics ($(FLAT_PARASITICS)): $(sort $(foreach corner,$(3),$(call flat_spef,las_top,$(corner)) $(call flat_spef,las_part,$(corner)))); clocks $(flat_clocks)"
+	@echo "parasitics ($(FLAT_PARASITICS)): $(sort $(foreach corner,$(3),$(call flat_spef,$(TOP_SIGNOFF),$(corner)) $(call flat_spef,las_part,$(corner)))); clocks $(flat_clocks)"
 endef
 
 # a session passes with every slack at or above zero and every loaded net annotated
@@ -305,7 +311,7 @@ view_lib = build/las_part/views/las_part_$(if $(filter SS,$(1)),slow,fast).lib
 define views_session
 	VIEWS_KIND=$(2) VIEWS_OUT=$(1)/$(2)_$(3).tsv VIEWS_LIBS="$(call flat_libs,$(1),$(3)) $(if $(filter views,$(2)),$(4))" \
 	VIEWS_TOP_NETLIST=$(TOP_NETLIST) VIEWS_PART_NETLIST=$(PART_NETLIST) \
-	VIEWS_TOP_SPEF=$(call signoff_spef,las_top,$(3)) VIEWS_PART_SPEF=$(call signoff_spef,las_part,$(3)) \
+	VIEWS_TOP_SPEF=$(call signoff_spef,$(TOP_SIGNOFF),$(3)) VIEWS_PART_SPEF=$(call signoff_spef,las_part,$(3)) \
 	VIEWS_SDC=constraints/las_top_func.sdc VIEWS_PART_DERATES=constraints/las_part/derates.sdc \
 	timeout $(FLAT_TIMEOUT) $(call timing_session,scripts/views_timing.tcl) > $(1)/$(2)_$(3).log 2>&1 \
 	  || { echo "FAIL $@: the $(2) session at $(3) ended early, see $(1)/$(2)_$(3).log"; exit 1; };
@@ -314,7 +320,7 @@ endef
 # arguments: directory, view Liberty for each corner (a function of the corner)
 define views_vs_flat
 	$(call require,$(TOP_NETLIST) $(PART_NETLIST) $(foreach corner,$(VIEWS_CORNERS),$(call $(2),$(corner)) \
-	  $(call signoff_spef,las_top,$(corner)) $(call signoff_spef,las_part,$(corner))),netlists, views and sign-off parasitics)
+	  $(call signoff_spef,$(TOP_SIGNOFF),$(corner)) $(call signoff_spef,las_part,$(corner))),netlists, views and sign-off parasitics)
 	rm -rf $(1)
 	mkdir -p $(1)/liberty
 	@for lib in $(foreach corner,$(VIEWS_CORNERS),$(filter %SEQ_%,$(call cell_libs,$(corner)))); do \
@@ -350,7 +356,7 @@ define metrics
 	$(call require,$(TOP_DEF) $(PART_DEF) $(TOP_NETLIST) $(PART_NETLIST) $(PART_LEF),layouts and netlists of the $(CHECK_STAGE) stage)
 	python3 scripts/metrics.py --part-def $(PART_DEF) --top-def $(TOP_DEF) --part-netlist $(1) \
 	  --top-netlist $(TOP_NETLIST) --lef $(cell_lefs) $(foreach macro,$(macro_names),$(PLATFORM_DIR)/lef/$(macro).lef) \
-	  $(PART_LEF) --part-report $(SIGNOFF_DIR)/las_part/report.json --top-report $(SIGNOFF_DIR)/las_top/report.json \
+	  $(PART_LEF) --part-report $(SIGNOFF_DIR)/las_part/report.json --top-report $(SIGNOFF_DIR)/$(TOP_SIGNOFF)/report.json \
 	  --label "$(2)"
 endef
 
