@@ -480,6 +480,39 @@ define spare_bad_case
 	done
 endef
 
+# Revision 2 of the top, its final DEF held to the same checks, with its ECO
+# map: the spares that the map names are used and wired as it says, every
+# other spare stays tied off, and each cluster's line tells what remains. The
+# revision keeps the top's configuration and limits.
+CHECK_REV2_DEF = $(BUILD_DIR)/las_top_rev2/final/las_top.def
+CHECK_REV2_MAP = $(FLOW_DIR)/las_top_rev2/eco_map.tcl
+check_floorplan_rev2 = $(call check_floorplan,las_top,$(1)) --eco-map $(CHECK_REV2_MAP)
+
+.PHONY: check-floorplan-las_top_rev2 check-floorplan-las_top_rev2-bad-case
+check-floorplan-las_top_rev2: $(CHECK_REV2_DEF) $(PART_ABSTRACT)
+	$(call check_floorplan_rev2,$<)
+
+# The check must fail on the revision with one more spare taken into its logic
+# that the map does not name, and with a spare of the map wired otherwise.
+check-floorplan-las_top_rev2-bad-case:
+	@mkdir -p $(BUILD_DIR)/flow
+	$(call rev2_spare_bad_case,rev2_spare_rewired,"spare use" "spare ties")
+	$(call rev2_spare_bad_case,rev2_spare_miswired,"spare use")
+
+# Copies of the revision's final DEF with its spares broken by a sed file of
+# tests/cases, read as it stands, like the partition's spare cases. Arguments:
+# case, checks that must fail.
+define rev2_spare_bad_case
+	@test -s $(CHECK_REV2_DEF) || { echo "no $(CHECK_REV2_DEF) for the revision's spare cases"; exit 1; }
+	sed -f $(PROJECT_DIR)/tests/cases/floorplan_$(1).sed $(CHECK_REV2_DEF) > $(BUILD_DIR)/flow/$(1).def
+	@! cmp -s $(CHECK_REV2_DEF) $(BUILD_DIR)/flow/$(1).def || { echo "floorplan_$(1).sed changed nothing"; exit 1; }
+	$(call check_floorplan_rev2,$(BUILD_DIR)/flow/$(1).def) > $(BUILD_DIR)/flow/$(1).txt; \
+	  status=$$?; grep "^FAIL\|spare" $(BUILD_DIR)/flow/$(1).txt; test $$status -eq 1
+	for check in $(2); do \
+	  grep -q "^FAIL $$check:" $(BUILD_DIR)/flow/$(1).txt || { echo "no failure on $$check in $(1)"; exit 1; }; \
+	done
+endef
+
 # Revision 2 of the top: release 1.4's routed top changed in metal alone. The
 # routing session makes the connections of the ECO map and routes the touched
 # nets with every other net held; their routes are spliced into release 1.4's
@@ -548,3 +581,28 @@ $(REV2_DIR)/final/las_top.png: $(REV2_DIR)/final/las_top.def $(FLOW_DIR)/common/
 REV2_VIEWS_DIR = $(REV2_DIR)/views
 views-las_top_rev2: $(call top_views,$(REV2_VIEWS_DIR)) $(call top_mode_views,$(REV2_VIEWS_DIR))
 $(eval $(call top_view_rules,$(REV2_VIEWS_DIR),$(REV2_DIR)/steps/6_report.def,$(REV2_FLOW)))
+
+# Worst paths by class before and after the revision, and the paths through
+# each spare that it wires, on each sign-off run's parasitics, one corner a
+# session. Both tops must have passed their sign-off runs.
+REV2_BEFORE_SIGNOFF ?= $(BUILD_DIR)/signoff/las_top
+REV2_AFTER_SIGNOFF ?= $(BUILD_DIR)/signoff/las_top_rev2
+REV2_PATHS = $(foreach side,before after,$(foreach corner,slow fast,$(REV2_DIR)/eco_paths/$(side)_$(corner).rpt))
+rev2_spef = $(REV2_$(call upper,$(1))_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+upper = $(subst before,BEFORE,$(subst after,AFTER,$(1)))
+
+.PHONY: eco-paths-las_top_rev2
+eco-paths-las_top_rev2: $(REV2_PATHS)
+
+define rev2_paths_rule
+$(REV2_DIR)/eco_paths/$(1)_$(2).rpt: $(if $(filter after,$(1)),$(REV2_DIR)/steps/6_report.def,$(BUILD_DIR)/las_top/steps/6_report.def) \
+    $(FLOW_DIR)/common/report_eco.tcl $(PROJECT_DIR)/scripts/timing_classes.tcl $(FLOW_DIR)/las_top_rev2/eco_map.tcl
+	@mkdir -p $$(dir $$@)
+	@test -s $(call rev2_spef,$(1),$(2)) || { echo "no sign-off parasitics $(call rev2_spef,$(1),$(2))"; exit 1; }
+	$(las_top_MAKE) $(if $(filter after,$(1)),$(REV2_FLOW)) run CORNERS=$(2) RUN_SCRIPT=$(FLOW_DIR)/common/report_eco.tcl \
+	  RUN_LOG_NAME_STEM=report_eco_$(2) PROJECT_DIR=$(PROJECT_DIR) REPORT_FILE=$$(abspath $$@) \
+	  REPORT_DEF=$$(abspath $$<) REPORT_SPEF=$$(abspath $(call rev2_spef,$(1),$(2))) \
+	  LAS_SDC=$(PROJECT_DIR)/constraints/las_top_func.sdc \
+	  ECO_MAP=$(if $(filter after,$(1)),$(FLOW_DIR)/las_top_rev2/eco_map.tcl)
+endef
+$(foreach side,before after,$(foreach corner,slow fast,$(eval $(call rev2_paths_rule,$(side),$(corner)))))

@@ -388,7 +388,7 @@ def listed(items, limit=3):
     return ", ".join(items[:limit]) + (f" and {len(items) - limit} more" if len(items) > limit else "")
 
 
-def check_spares(report, level, design, sizes, lef_pins, config_path):
+def check_spares(report, level, design, sizes, lef_pins, config_path, used=frozenset()):
     settings = spares.read_settings(config_path)
     missing = [key for key, value in (("LAS_SPARE_SITES", settings["sites"]), ("LAS_SPARE_MIX", settings["mix"]),
                                       ("LAS_SPARE_WIDTH", settings["width"]), ("LAS_SPARE_ROWS", settings["rows"]),
@@ -488,7 +488,7 @@ def check_spares(report, level, design, sizes, lef_pins, config_path):
                     ties[high] = [f"{name}/{pin}" for pin in outputs]
         for name in names:
             master = design.components[name][0]
-            if master.startswith(("TIELO", "TIEHI")):
+            if master.startswith(("TIELO", "TIEHI")) or name in used:
                 continue
             if not lef_pins.get(master):
                 untied.append(f"{name} with no pins in the LEF")
@@ -507,6 +507,7 @@ def check_spares(report, level, design, sizes, lef_pins, config_path):
             driven.append(f"{net} driven by {drivers.get(net) or 'nothing'}")
     report.check("spare ties", inputs and not untied and not driven,
                  f"{inputs} spare inputs on {len(tie_nets)} tie nets, each driven by its cluster's own tie cell"
+                 + (f", the {len(used)} spares that the ECO map uses apart" if used else "")
                  + (f"; {len(untied)} not: {listed(untied)}" if untied else "")
                  + (f"; {listed(driven)}" if driven else ""))
 
@@ -515,7 +516,7 @@ def check_spares(report, level, design, sizes, lef_pins, config_path):
     for names in clusters.values():
         for name in names:
             master = design.components[name][0]
-            if master.startswith(("TIELO", "TIEHI")):
+            if master.startswith(("TIELO", "TIEHI")) or name in used:
                 continue
             for pin, direction in sorted(lef_pins.get(master, {}).items()):
                 if direction == "OUTPUT":
@@ -523,8 +524,9 @@ def check_spares(report, level, design, sizes, lef_pins, config_path):
                     net = net_of.get((name, pin))
                     if net and loads[net] > 1:
                         connected.append(f"{name}/{pin} on {net}")
-    report.check("spare outputs", outputs and not connected, f"{outputs} outputs of the spares other than the tie cells, "
-                 f"{len(connected)} of them on a net with another pin"
+    report.check("spare outputs", outputs and not connected, f"{outputs} outputs of the spares other than the tie cells"
+                 + (f" and the {len(used)} that the ECO map uses" if used else "")
+                 + f", {len(connected)} of them on a net with another pin"
                  + (f": {listed(connected)}" if connected else ""))
 
     # every control register near a cluster; its point is the centre of its cell
@@ -546,6 +548,123 @@ def check_spares(report, level, design, sizes, lef_pins, config_path):
                  + (f"; {len(beyond)} beyond: {listed(beyond[::-1])}" if beyond else ""))
 
 
+def read_eco_map(path):
+    """The {instance pin net} connections of a metal-only ECO's map (flow/common/metal_eco.tcl
+    sources it), names without the escapes of brackets."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        sys.exit(f"FAIL eco map: cannot read {path}: {error}")
+    text = re.sub(r"\\\n", " ", "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#")))
+    connections = []
+    for command in re.findall(r"^\s*lappend\s+eco_connections\s+(.*)$", text, re.M):
+        for entry in re.findall(r"\{([^{}]*)\}", command):
+            fields = entry.replace("\\", "").split()
+            if len(fields) != 3:
+                sys.exit(f"FAIL eco map: {path} has the entry {{{entry}}}, not {{instance pin net}}")
+            connections.append(tuple(fields))
+    if not connections:
+        sys.exit(f"FAIL eco map: no connections (lappend eco_connections {{instance pin net}}) in {path}")
+    return connections
+
+
+def short_master(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def check_eco_spares(report, design, lef_pins, config_path, map_path, connections):
+    """A revision's spares: those that its ECO map names are used, wired as the map says;
+    every other spare is left as check_spares demands. One line a cluster tells what remains."""
+    mix = [master for master, _count in spares.read_settings(config_path)["mix"]]
+    plain = lambda name: name.replace("\\", "")
+    net_of, pins_on = {}, {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            net_of[(plain(inst), pin)] = plain(net)
+            pins_on.setdefault(plain(net), []).append((plain(inst), pin))
+    masters = {plain(name): component[0] for name, component in design.components.items()}
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            # a port that brings a signal in drives the net, one that takes it out loads it
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(design.pins.get(pin, {}).get("direction"), "")
+        return lef_pins.get(masters.get(inst, ""), {}).get(pin, "")
+
+    def functional(net):
+        """A net with a driver other than a tie cell: not a constant."""
+        return any(direction(inst, pin) == "OUTPUT" and not masters.get(inst, "").startswith(("TIELO", "TIEHI"))
+                   for inst, pin in pins_on.get(net, []))
+
+    def loaded(net, inst, pin):
+        return any((other, other_pin) != (inst, pin) and direction(other, other_pin) == "INPUT"
+                   for other, other_pin in pins_on.get(net, []))
+
+    tie_net = re.compile(rf"^{spares.PREFIX}c\d+_tie(lo|hi)$")
+
+    # connections to cells other than spares
+    others = [c for c in connections if not spares.is_spare(c[0])]
+    wrong = [f"{inst}/{pin} on {net_of.get((inst, pin)) or 'no net'}, not {net}" if inst in masters
+             else f"no instance {inst}" for inst, pin, net in others if net_of.get((inst, pin)) != net]
+    report.check("eco connections", not wrong,
+                 f"{len(others) - len(wrong)} of the map's {len(others)} connections to cells other than spares "
+                 f"made in the DEF" + (f"; {len(wrong)} not: {listed(wrong)}" if wrong else ""))
+
+    # the spares that the map names: each wired as it says, inputs on functional nets, outputs loaded
+    named = {}
+    for inst, pin, net in connections:
+        if spares.is_spare(inst):
+            named.setdefault(inst, {})[pin] = net
+    problems = []
+    for name, wiring in sorted(named.items()):
+        master = masters.get(name)
+        if master is None or spares.cluster_of(name) is None:
+            problems.append(f"{name} is not a spare cell of the DEF")
+            continue
+        for pin, net in sorted(wiring.items()):
+            if pin not in lef_pins.get(master, {}):
+                problems.append(f"{name} ({short_master(master)}) has no pin {pin}")
+            elif net_of.get((name, pin)) != net:
+                problems.append(f"{name}/{pin} on {net_of.get((name, pin)) or 'no net'}, the map says {net}")
+        for pin, kind in sorted(lef_pins.get(master, {}).items()):
+            net = net_of.get((name, pin))
+            if kind == "INPUT" and (net is None or tie_net.match(net) or not functional(net)):
+                problems.append(f"{name}/{pin} on {net or 'no net'}, not a functional net")
+            elif kind == "OUTPUT" and (net is None or not loaded(net, name, pin)):
+                problems.append(f"{name}/{pin} on {net or 'no net'}, which has no load")
+    # any other spare with an input off the tie nets or an output that drives something is used too
+    unnamed = []
+    for name, master in sorted(masters.items()):
+        if not spares.is_spare(name) or name in named or master.startswith(("TIELO", "TIEHI")):
+            continue
+        for pin, kind in sorted(lef_pins.get(master, {}).items()):
+            net = net_of.get((name, pin))
+            if net and ((kind == "INPUT" and not tie_net.match(net)) or (kind == "OUTPUT" and loaded(net, name, pin))):
+                unnamed.append(name)
+                break
+    report.check("spare use", not problems and not unnamed,
+                 f"{len(named)} spares that {Path(map_path).name} uses, in clusters "
+                 f"{', '.join(str(c) for c in sorted({spares.cluster_of(n) for n in named} - {None}))}, "
+                 f"each wired as the map says with its inputs on functional nets and its outputs driving loads; "
+                 f"{len(unnamed)} spares used that it does not name"
+                 + (f"; {len(problems)} wrong: {listed(problems)}" if problems else "")
+                 + (f"; used and not in the map: {listed(unnamed)}" if unnamed else ""))
+
+    # what each cluster has used and what remains, the tie cells apart
+    clusters = {}
+    for name, master in masters.items():
+        if spares.is_spare(name) and spares.cluster_of(name) is not None and not master.startswith(("TIELO", "TIEHI")):
+            clusters.setdefault(spares.cluster_of(name), []).append(name)
+    for cluster, names in sorted(clusters.items()):
+        taken = sorted(name for name in names if name in named or name in unnamed)
+        left = Counter(masters[name] for name in names if name not in taken)
+        order = mix + sorted(set(left) - set(mix))
+        print(f"spare cluster c{cluster:02d}: "
+              + (f"used {', '.join(f'{n} ({short_master(masters[n])})' for n in taken)}" if taken else "none used")
+              + (f" ({', '.join(n for n in taken if n in unnamed)} not in the map)" if set(taken) & set(unnamed) else "")
+              + f"; {sum(left.values())} of {len(names)} remain (tie cells apart): "
+              + ", ".join(f"{left[master]} {short_master(master)}" for master in order if left[master]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=("las_part", "las_top"))
@@ -553,8 +672,11 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow configuration")
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with every master")
+    parser.add_argument("--eco-map", help="a metal-only revision's ECO map ({instance pin net} connections): "
+                        "the spares that it names are used, every other spare is left unused")
     args = parser.parse_args()
 
+    connections = read_eco_map(args.eco_map) if args.eco_map else []
     design = Def(args.def_file)
     sizes, classes = read_lef_sizes(args.lef)
     settings = read_config(args.config)
@@ -567,7 +689,11 @@ def main():
         check_top_floorplan(report, design, sizes, classes, settings)
     check_layers(report, design, settings, limits)
     check_chains(report, design, settings)
-    check_spares(report, args.level, design, sizes, read_lef_pins(args.lef), args.config)
+    lef_pins = read_lef_pins(args.lef)
+    used = {inst for inst, _pin, _net in connections if spares.is_spare(inst)}
+    check_spares(report, args.level, design, sizes, lef_pins, args.config, used)
+    if args.eco_map:
+        check_eco_spares(report, design, lef_pins, args.config, args.eco_map, connections)
     print(f"{report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
