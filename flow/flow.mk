@@ -578,31 +578,57 @@ $(REV2_DIR)/final/las_top.png: $(REV2_DIR)/final/las_top.def $(FLOW_DIR)/common/
 	  RUN_SCRIPT=$(FLOW_DIR)/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen
 
+# The revision against release 1.4: only the touched nets' wires may differ in
+# the DEFs and the GDS (no cell, port, supply shape or other net), and the
+# change list of the hand-off is written on the way. It must fail on a copy
+# of the revision's DEF with one held net's wire lengthened.
+eco_changes = $(PYTHON) $(PROJECT_DIR)/scripts/eco_changes.py --before-def $(BUILD_DIR)/las_top/final/las_top.def \
+  --before-gds $(BUILD_DIR)/las_top/final/las_top.gds --after-def $(1) --after-gds $(REV2_DIR)/final/las_top.gds \
+  --eco-map $(FLOW_DIR)/las_top_rev2/eco_map.tcl --touched $(REV2_DIR)/eco/touched.txt -o $(2)
+
+.PHONY: check-changes-las_top_rev2 check-changes-las_top_rev2-bad-case
+check-changes-las_top_rev2: $(REV2_DIR)/final/las_top.def $(REV2_DIR)/final/las_top.gds
+	$(call eco_changes,$<,$(REV2_DIR)/changes/las_top_rev2_changes)
+
+check-changes-las_top_rev2-bad-case:
+	@mkdir -p $(BUILD_DIR)/flow
+	sed -f $(PROJECT_DIR)/tests/cases/eco_changes_held_net_moved.sed $(REV2_DIR)/final/las_top.def \
+	  > $(BUILD_DIR)/flow/eco_changes_held_net_moved.def
+	@! cmp -s $(REV2_DIR)/final/las_top.def $(BUILD_DIR)/flow/eco_changes_held_net_moved.def \
+	  || { echo "eco_changes_held_net_moved.sed changed nothing"; exit 1; }
+	! $(call eco_changes,$(BUILD_DIR)/flow/eco_changes_held_net_moved.def,$(BUILD_DIR)/flow/eco_changes_bad) \
+	  > $(BUILD_DIR)/flow/eco_changes_bad.txt
+	grep "^nets:" $(BUILD_DIR)/flow/eco_changes_bad.txt
+	grep -q "^nets: .* 1 of them not in the touched list (_00002_)" $(BUILD_DIR)/flow/eco_changes_bad.txt
+	@echo "check-changes-las_top_rev2-bad-case: the check failed on a moved held net, as it must"
+
 REV2_VIEWS_DIR = $(REV2_DIR)/views
 views-las_top_rev2: $(call top_views,$(REV2_VIEWS_DIR)) $(call top_mode_views,$(REV2_VIEWS_DIR))
 $(eval $(call top_view_rules,$(REV2_VIEWS_DIR),$(REV2_DIR)/steps/6_report.def,$(REV2_FLOW)))
 
-# Worst paths by class before and after the revision, and the paths through
-# each spare that it wires, on each sign-off run's parasitics, one corner a
-# session. Both tops must have passed their sign-off runs.
+# Worst slack by class before and after the revision, from both tops' sign-off
+# runs, and the paths through each spare that it wires, on the revision's
+# sign-off parasitics, one corner a session.
 REV2_BEFORE_SIGNOFF ?= $(BUILD_DIR)/signoff/las_top
 REV2_AFTER_SIGNOFF ?= $(BUILD_DIR)/signoff/las_top_rev2
-REV2_PATHS = $(foreach side,before after,$(foreach corner,slow fast,$(REV2_DIR)/eco_paths/$(side)_$(corner).rpt))
-rev2_spef = $(REV2_$(call upper,$(1))_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
-upper = $(subst before,BEFORE,$(subst after,AFTER,$(1)))
+REV2_PATHS = $(REV2_DIR)/eco_paths/classes.txt $(REV2_DIR)/eco_paths/spares_slow.rpt $(REV2_DIR)/eco_paths/spares_fast.rpt
 
 .PHONY: eco-paths-las_top_rev2
 eco-paths-las_top_rev2: $(REV2_PATHS)
 
-define rev2_paths_rule
-$(REV2_DIR)/eco_paths/$(1)_$(2).rpt: $(if $(filter after,$(1)),$(REV2_DIR)/steps/6_report.def,$(BUILD_DIR)/las_top/steps/6_report.def) \
-    $(FLOW_DIR)/common/report_eco.tcl $(PROJECT_DIR)/scripts/timing_classes.tcl $(FLOW_DIR)/las_top_rev2/eco_map.tcl
+$(REV2_DIR)/eco_paths/classes.txt: $(REV2_BEFORE_SIGNOFF)/report.json $(REV2_AFTER_SIGNOFF)/report.json \
+    $(PROJECT_DIR)/scripts/slack_classes.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(PROJECT_DIR)/scripts/slack_classes.py --before $(REV2_BEFORE_SIGNOFF) --after $(REV2_AFTER_SIGNOFF) > $@
+
+define rev2_spares_rule
+$(REV2_DIR)/eco_paths/spares_$(1).rpt: $(REV2_DIR)/steps/6_report.def $(REV2_AFTER_SIGNOFF)/report.json \
+    $(FLOW_DIR)/common/report_eco.tcl $(FLOW_DIR)/las_top_rev2/eco_map.tcl
 	@mkdir -p $$(dir $$@)
-	@test -s $(call rev2_spef,$(1),$(2)) || { echo "no sign-off parasitics $(call rev2_spef,$(1),$(2))"; exit 1; }
-	$(las_top_MAKE) $(if $(filter after,$(1)),$(REV2_FLOW)) run CORNERS=$(2) RUN_SCRIPT=$(FLOW_DIR)/common/report_eco.tcl \
-	  RUN_LOG_NAME_STEM=report_eco_$(2) PROJECT_DIR=$(PROJECT_DIR) REPORT_FILE=$$(abspath $$@) \
-	  REPORT_DEF=$$(abspath $$<) REPORT_SPEF=$$(abspath $(call rev2_spef,$(1),$(2))) \
-	  LAS_SDC=$(PROJECT_DIR)/constraints/las_top_func.sdc \
-	  ECO_MAP=$(if $(filter after,$(1)),$(FLOW_DIR)/las_top_rev2/eco_map.tcl)
+	$(las_top_MAKE) $(REV2_FLOW) run CORNERS=$(1) RUN_SCRIPT=$(FLOW_DIR)/common/report_eco.tcl \
+	  RUN_LOG_NAME_STEM=report_eco_$(1) REPORT_FILE=$$(abspath $$@) REPORT_DEF=$$(abspath $$<) \
+	  REPORT_SPEF=$$(abspath $(REV2_AFTER_SIGNOFF)/parasitics/$(2).spef) \
+	  LAS_SDC=$(PROJECT_DIR)/constraints/las_top_func.sdc ECO_MAP=$(FLOW_DIR)/las_top_rev2/eco_map.tcl
 endef
-$(foreach side,before after,$(foreach corner,slow fast,$(eval $(call rev2_paths_rule,$(side),$(corner)))))
+$(eval $(call rev2_spares_rule,slow,SS))
+$(eval $(call rev2_spares_rule,fast,FF))

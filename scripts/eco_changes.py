@@ -599,8 +599,12 @@ def main():
     summary_path = output.with_name(f"{output.name}_summary.txt")
     summary_path.write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
-    if untouched_changed or changed_components or result["elsewhere"] or other_changed:
-        print("WARNING: the revision differs from the release beyond the touched nets' wires; see above")
+    beyond = untouched_changed or changed_components or result["elsewhere"] or other_changed \
+        or before.pins != after.pins or before.special != after.special
+    if beyond:
+        print("FAIL eco changes: the revision differs from the release beyond the touched nets' wires; see above")
+        sys.exit(1)
+    print("ECO CHANGES PASS: only the touched nets' wires differ")
 
 
 if "gds_job" in globals():

@@ -1,8 +1,5 @@
-# Worst paths by class of a routed top, and the paths through each spare cell
-# that an ECO map wires, on sign-off's parasitics, one corner a session.
-# The layout is read from its DEF, as sign-off reads it: the port budgets'
-# reference registers are picked in the database's order of instances, which
-# a database from the flow does not share with one from the DEF.
+# The paths through each spare cell that an ECO map wires, on sign-off's
+# parasitics, one corner a session, with the spare's place read from the DEF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -16,12 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(LAS_SDC)
 set_propagated_clock [all_clocks]
 
-source $::env(PROJECT_DIR)/scripts/timing_classes.tcl
-timing_classes $::env(REPORT_FILE)
-
-if {$::env(ECO_MAP) eq ""} {
-  exit
-}
 source $::env(ECO_MAP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,8 +45,8 @@ proc spare_arc {path spare} {
   error "the path does not pass the output of $spare"
 }
 
-set stream [open $::env(REPORT_FILE) a]
-puts $stream "\nspare cells of the ECO map, corner $::env(CORNERS) (ps, um)"
+set stream [open $::env(REPORT_FILE) w]
+puts $stream "spare cells of the ECO map, corner $::env(CORNERS) (ps, um)"
 puts $stream [format "%-26s %-10s %8s %8s %8s %8s %8s  %s" spare side slack arrival delay wire_um reach_um endpoint]
 foreach name $spares {
   set inst [$block findInst $name]
