@@ -18,7 +18,7 @@ gds = "build/las_top_rev2/final/las_top.gds"
 [frozen]
 start = "build/las_top/final/las_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "revision 2 is a metal-only change of release 1.4: spare cells rewired, no cell added, moved or resized"
 
 [[mode]]
@@ -160,6 +160,12 @@ build = "python3 tests/faults/edit_netlist.py build/las_part/final/las_part.v 'g
 command = "make -f scripts/checks.mk scan-shift REVISION=las_top_rev2"
 says = "times in shift"
 needs = ["build/las_top_rev2/final/las_top.v", "build/las_part/final/las_part.v", "build/las_top/scan_chains.txt", "build/las_part/scan_chains.txt"]
+
+# release 1.4's clearing rule (any write to ERRORS clears both fields) planted in the RTL patch
+[[fault]]
+patch = "tests/faults/rev2_clear_both.patch"
+build = "make rev2-src"
+fails = "bench"
 
 # area: the spine shortened to what its port pins need, below the locked outline
 [[goal]]
