@@ -549,7 +549,7 @@ $(REV2_DIR)/steps/6_report.def: $(REV2_DIR)/steps/eco.def $(FLOW_DIR)/common/rea
 .PHONY: eco-las_top_rev2 final-las_top_rev2 views-las_top_rev2
 eco-las_top_rev2: $(REV2_DIR)/steps/eco.def
 final-las_top_rev2: $(REV2_DIR)/final/las_top.def $(REV2_DIR)/final/las_top.v $(REV2_DIR)/final/las_top.gds \
-  $(REV2_DIR)/final/las_top.rpt $(REV2_DIR)/final/las_top.png
+  $(REV2_DIR)/final/las_top.rpt $(REV2_DIR)/final/las_top.png $(REV2_DIR)/final/las_top_eco.png
 
 $(REV2_DIR)/final/las_top.def: $(REV2_DIR)/steps/6_report.def
 	@mkdir -p $(dir $@)
@@ -601,6 +601,15 @@ check-changes-las_top_rev2-bad-case:
 	grep "^nets:" $(BUILD_DIR)/flow/eco_changes_bad.txt
 	grep -q "^nets: .* 1 of them not in the touched list (_00002_)" $(BUILD_DIR)/flow/eco_changes_bad.txt
 	@echo "check-changes-las_top_rev2-bad-case: the check failed on a moved held net, as it must"
+
+# the touched nets over the cells of the window around them; selecting nets
+# needs the viewer's window, here drawn offscreen
+REV2_PICTURE_AREA = 152 79 200 113
+$(REV2_DIR)/final/las_top_eco.png: $(REV2_DIR)/final/las_top.def $(REV2_DIR)/steps/eco.def $(FLOW_DIR)/common/picture_eco.tcl
+	$(las_top_MAKE) $(REV2_FLOW) run OPENROAD_EXE="$(shell command -v $(LAYOUT_VIEWER)) -gui" \
+	  RUN_SCRIPT=$(FLOW_DIR)/common/picture_eco.tcl RUN_LOG_NAME_STEM=picture_eco \
+	  DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) ECO_TOUCHED=$(abspath $(REV2_DIR)/eco/touched.txt) \
+	  IMAGE_AREA="$(REV2_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen
 
 REV2_VIEWS_DIR = $(REV2_DIR)/views
 views-las_top_rev2: $(call top_views,$(REV2_VIEWS_DIR)) $(call top_mode_views,$(REV2_VIEWS_DIR))
