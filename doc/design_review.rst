@@ -10,8 +10,11 @@ record *Protocol models*, CR1 to CR5 from reading the landed design at
 closure (run records 12 and 13), and FR1 to FR7 from the review of the
 revised floorplan of release 1.3 (a spine of 61.56 um with the page-table
 macro in its west half), given only the requirements and the revised
-specification, and SP1 to SP8 from a review of the spare cells of release
-1.4 against its final layouts. Bench runs are named by their ``+test`` argument.
+specification, SP1 to SP8 from a review of the spare cells of release
+1.4 against its final layouts, and RV1 to RV7 from a review of the plan of
+revision 2 (specification, *Revision 2*), given the interface change, the
+plan, the ECO map and the frozen table, against the netlists and layouts of
+release 1.4 and of the revision (run 30). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +393,69 @@ specification, and SP1 to SP8 from a review of the spare cells of release
        without a partition built without them.
      - Run record 25 and the README now say the cause was not isolated.
      - None
+   * - RV1
+     - moderate
+     - The worst new path was put on the zero-read clear through three
+       spares (76.4 ps). That path keeps 97.7 ps. The 76.4 ps path is the
+       core reset's into ``zero_read_count[9]`` through ``net10435`` and
+       the spare AND2, which had 140.2 ps in release 1.4, and the 129 ps
+       of spare delay added delays of different paths.
+     - Text corrected, with the reset path's loss and sign-off's endpoint
+       slacks by class. The AND2 keeps ``net10435``: driving it from
+       ``net10437`` would touch a net with M5 wires, and 76.4 ps is met.
+     - Sign-off ``slack`` and the comparison by class, run 30
+   * - RV2
+     - moderate
+     - Reach was given for the spares' outputs alone. The inputs grow from
+       2.3 to 48.4 um (``_00277_``), 7.2 to 44.3 um (``_00261_``) and
+       about 0.5 to 28 um on the TAP's decode nets, which the reach model
+       counts.
+     - The specification tabulates the input wires and reads those paths'
+       slack from the timing table.
+     - Change list (nets), run 30
+   * - RV3
+     - moderate
+     - The routing session removes every touched net's wires, so
+       ``net26404`` loses its only M5 segment (1.7 um, two V4 vias) and M5
+       and V4 change, though its trunk ends 5 um below cluster 5. The
+       unchanged parts of four more nets are routed anew.
+     - Not changed: the session has no partial route of a touched net.
+       Listed as open in the specification and the README; a next
+       revision can keep the trunks and leave M5 and V4 as they are.
+     - Change list (masks), run 30
+   * - RV4
+     - moderate
+     - The frozen table holds no wire of an untouched net below V5, no
+       clock-tree wire and no GDS, and ``nets_rerouted`` bounds how many
+       nets change, not which.
+     - V9 joins the held layers. The change list became an own check
+       (``check-changes-las_top_rev2``): only the touched nets' wires may
+       differ from release 1.4 in the DEFs and the GDS. It was seen to
+       fail on a lengthened held net.
+     - Own check ``check-changes-las_top_rev2`` and its bad case
+   * - RV5
+     - moderate
+     - The plan cited run 30 before its record existed, and the partial
+       run had not checked DRC, LVS, the bench on the netlists, faults,
+       crossings, power or drop; the revision's test-mode views were not
+       built.
+     - The record of run 30 gives the partial run, and the revision's
+       whole sign-off runs and views follow in the record and release
+       runs.
+     - Runs 30 and after
+   * - RV6
+     - minor
+     - ``_23194_`` and the spare AND2 were called reset and no clear; they
+       are out of reset and no clear. The TAP's FF delays mixed setup and
+       hold sides.
+     - Text corrected (hold side 4.9 to 22.6 ps).
+     - None
+   * - RV7
+     - minor
+     - The flow's before-and-after class tables moved untouched paths:
+       ``rd_resp_data[511]`` went from 55.5 to 37.9 ps in the flow's
+       session and from 63.0 to 62.2 ps in sign-off, because the session
+       picked other reference registers for the port budgets.
+     - The comparison by class reads both sign-off runs' endpoint slacks
+       (``scripts/slack_classes.py``).
+     - ``make eco-paths-las_top_rev2``

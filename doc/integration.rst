@@ -57,6 +57,8 @@ final layouts and the sign-off runs.
      - static drop maps under the functional, the shift and the memory-test load, red at the level's limit (estimates, pessimistic in the bank load)
    * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``, ``LEVEL_ir-bist_NET_worst.csv``
      - the 20 worst points of each map, one for each 10 um square (estimates, as the maps)
+   * - ``las_top_rev2*``
+     - the views of revision 2 of the top (section *Revision 2*), named as release 1.4's with ``las_top_rev2`` in place of ``las_top``, and ``las_top_rev2_changes``, the change list against release 1.4
 
 The constraints source the sign-off command's SDC helper, which defines
 ``at_mean_arrival`` and is not part of the hand-off. A chip session that
@@ -708,6 +710,54 @@ mean the port budgets count, so sign-off must time the level again. The
 bank channels' clusters lie next to gated bank clocks, which suit only a
 register of that bank. The layouts of release 1.4 are the base for such a
 fix.
+
+Revision 2
+----------
+
+Revision 2 of the top is a metal-only change of release 1.4 (interface
+manual, *Revisions*): ``ERRORS`` is cleared by field, ``ID`` reads
+``0x4C415302`` and ``IDCODE`` is ``0x24C41001``. The chip can take it as a
+new set of metal masks over release 1.4's base masks. The partition, its
+views and its GDS are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - revision 2 against release 1.4
+   * - base layers and cells
+     - unchanged: no cell added, removed, moved or resized, fill unchanged
+   * - masks
+     - M2 to M5 and V1 to V4 change. M1 gains via pads inside the cells' pins, so its merged geometry is unchanged. V5 to V8 and M6 to M9 are unchanged (the change list gives what differs on each layer)
+   * - spares
+     - 11 of the top's 323 are used, in clusters 4, 5 and 8 (``las_top_rev2_changes``)
+   * - nets
+     - 32 rerouted, 11 of them new (``rev2_*``)
+   * - pins, outline, abstract
+     - unchanged; ``las_top_rev2.lef`` equals ``las_top.lef`` in pins and obstructions
+   * - timing views
+     - new, from the revised layout, in every mode that release 1.4 has; their arcs are the same and the figures move by a few picoseconds
+   * - constraints
+     - unchanged
+   * - identification
+     - ``ID`` and ``IDCODE`` as above; a tester's ``IDCODE`` check must accept the revision that is fitted
+
+The views of revision 2 are handed off beside release 1.4's, in files
+named ``las_top_rev2*`` that hold the same cell, ``las_top``: the GDS, the
+netlist, the SPEF of each corner, the LEF, the Liberty views of the
+functional, shift and capture modes at SS and FF, the spare list, the
+drop maps of the functional load and the change list. A chip takes one
+revision's files for every view, never a mix.
+
+The change was made by the procedure of *ECO provision*: the ECO map
+(``flow/las_top_rev2/eco_map.tcl``) moves spare pins off their tie nets
+and onto the changed nets, and the touched nets are routed in a session
+in which every other net is held as it is, on M2 to M4. Release 1.4's
+routed top, rebuilt byte for byte by ``make``, is the start, and the
+revision has a sign-off configuration of its own with release 1.4's
+limits and a frozen table that holds the ports, pins, outline, placement,
+base layers, clock tree and the layers from V5 up.
 
 Timing and power models
 -----------------------

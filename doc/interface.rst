@@ -279,7 +279,7 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
    * - 0x00
      - ``ID``
      - RO
-     - ``0x4C415301``
+     - ``0x4C415302`` in revision 2, ``0x4C415301`` in revision 1 (section Revisions)
    * - 0x04
      - ``COMMAND``
      - WO
@@ -290,8 +290,8 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
      - last command: [2:0] result, [8:3] handle (the new handle for ``ALLOC``, else the command's), [11:9] page (for a successful ``OPEN``), [15:12] opcode; 0 after reset
    * - 0x0C
      - ``ERRORS``
-     - RO, write clears
-     - [15:0] write beats dropped, [31:16] reads answered with zeros; each saturates at 0xFFFF
+     - RO, W1C by field
+     - [15:0] write beats dropped, [31:16] reads answered with zeros; each saturates at 0xFFFF. In revision 2 a write with data bit 0 set clears [15:0] and one with bit 16 set clears [31:16]; in revision 1 every write clears both (section Revisions)
    * - 0x10
      - ``PAGES``
      - RO
@@ -392,7 +392,7 @@ block's port has no high-impedance state.
    * - 0001
      - ``IDCODE``
      - 32
-     - ``0x14C41001``; selected after reset
+     - ``0x24C41001`` in revision 2, ``0x14C41001`` in revision 1; selected after reset
    * - 1000
      - ``MBIST_CONTROL``
      - 3
@@ -431,6 +431,38 @@ chain holds at most 250 flip-flops. ``scan_out`` is 0 while ``scan_mode`` is
 Chains use scan flip-flops with an inverting output, so a chain inverts the
 data of every other stage; the chain list in the build gives the polarity
 of each bit. The TAP is not on the chains.
+
+Revisions
+---------
+
+Revision 1 is release 1.4. Revision 2 is a metal-only change of it, with
+the same ports, pins, timing views' arcs and partition. It differs in two
+registers of the register port and in the TAP's ``IDCODE``. Software and
+the tester tell the two apart by ``ID`` and by ``IDCODE`` (version field).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ``ID``
+     - ``0x4C415301``
+     - ``0x4C415302``
+   * - ``IDCODE``
+     - ``0x14C41001`` (version 1)
+     - ``0x24C41001`` (version 2)
+   * - ``ERRORS`` write
+     - clears both fields, whatever the data
+     - data bit 0 clears [15:0], bit 16 clears [31:16], both bits clear both; other bits are ignored, and a write with neither clears nothing
+
+In both revisions an event in the clearing cycle leaves its field at 1,
+since the clear and the count take effect in the same cycle. A write to
+``ERRORS`` completes like any other write, and its response carries no
+data. In revision 2 software can clear one counter and keep counting the
+other's events. Events that arrive between a read of a field and its clear
+are lost in both revisions.
 
 Clocks, modes and resets
 ------------------------

@@ -681,6 +681,234 @@ low, so no tree and no timing path reaches them. The chains are stitched before
 the spares exist, so no spare joins a chain, and the scan shift check
 lists the spare flip-flops as outside the chains by design.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 changes two registers of the top (interface manual, section
+Revisions) in metal and vias alone, on release 1.4's routed top: ``ERRORS``
+is cleared by field (write one to clear, data bit 0 for ``[15:0]`` and bit
+16 for ``[31:16]``), and ``ID`` and ``IDCODE`` carry revision 2. The
+partition is not changed. The RTL change is a patch on a copy
+(``eco/las_top_rev2/``), and the layout change is a scripted stage
+(``flow/las_top_rev2/eco_map.tcl``, ``flow/common/metal_eco.tcl``).
+
+Logic. The nets below are those of release 1.4's routed top. A register's
+``QN`` net holds its complement, since the scan flip-flop has no ``Q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - change
+     - gates
+   * - ``ERRORS`` clear by field
+     - The clear (a write to ``0x0C``) exists once, as its complement on ``net26404``. It reaches the counters through the AND2 ``_23194_`` (out of reset and no clear, on ``_10833_``), its buffer ``load_slew31688`` (on ``net31662``, with loads in both counters), the inverter ``_23211_`` and the OAI22 of each counter's bit 0. Revision 2 forms the dropped-write clear's complement as OR2 (``net26404``, write data bit 0's ``QN``) and the zero-read clear as NOR2 (``net26404``, bit 16's ``QN``) with an inverter. ``_23194_``, ``_23211_`` and the dropped-write counter's OAI22 take the first; the zero-read counter's OAI22 takes the second, and a spare AND2 of the reset and the zero-read clear's complement feeds ``load_slew31688``, whose seven dropped-write loads move to ``_10833_``.
+   * - ``ID`` bit 0
+     - The AND5 ``_22866_`` that gives the read value's complement takes its input E from its input D (``_10502_``) in place of the ID address term (``_10504_``), so bit 0 of ``ID`` reads 0. No spare is used.
+   * - ``ID`` bit 1
+     - A spare AO22 ORs ``(address == 0x00) && !write`` (``_10503_``, ``net6111``) into the read value (``_10537_``) ahead of the read data register's AO32 ``_22899_``.
+   * - ``IDCODE``
+     - Two NAND2 and a NOR2 decode Capture-DR with ``IDCODE`` selected (``net11533``, ``_14634_``, and the complements of instruction bits 3 and 2), and an inverter gives its complement. An AND2 with the complement forces ``data_shift[28]`` to 0 in that state, and an OR2 forces ``data_shift[29]`` to 1; every other state and instruction loads what release 1.4 loads.
+
+The mapped netlist was proved equal to the patched RTL (the equivalence
+checker, scan held off), and release 1.4's netlist was seen to differ from
+it.
+
+Spares. Eleven spares of three clusters are used, the nearest that hold
+the gates; the tie cells of those clusters lose the inputs that now carry
+logic. Reach is from the spare to the register at the end of its worst
+path, in Manhattan distance (run 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 16 16
+
+   * - spare
+     - function
+     - cluster used / left
+     - reach um
+     - output wire um
+   * - ``spare_c05_or2x2_0``
+     - dropped-write clear, complement
+     - 5: 4 / 15
+     - 14.3
+     - 8.1
+   * - ``spare_c05_nor2x1_0``
+     - zero-read clear
+     - 5
+     - 6.2
+     - 6.2
+   * - ``spare_c05_invx1_0``
+     - zero-read clear, complement
+     - 5
+     - 6.2
+     - 7.4
+   * - ``spare_c05_and2x2_0``
+     - out of reset and no zero-read clear
+     - 5
+     - 5.7
+     - 10.6
+   * - ``spare_c08_ao22x1_0``
+     - ``ID`` bit 1
+     - 8: 1 / 18
+     - 11.2
+     - 10.1
+   * - ``spare_c04_nand2x1_0``, ``_1``
+     - Capture-DR with ``IDCODE``, first level
+     - 4: 6 / 13
+     - 18.1, 11.1
+     - 0.1, 1.1
+   * - ``spare_c04_nor2x1_0``, ``spare_c04_invx1_0``
+     - Capture-DR with ``IDCODE`` and its complement
+     - 4
+     - 17.8, 11.2
+     - 1.3, 0.5
+   * - ``spare_c04_and2x2_0``, ``spare_c04_or2x2_0``
+     - ``data_shift[28]`` and ``[29]`` in Capture-DR
+     - 4
+     - 11.1, 18.5
+     - 12.1, 17.9
+
+Every spare's output reaches its register within the 20 um that the
+clusters were placed for, and the AO22's within its 17 um. The inputs come
+farther: the write data bits' complements run from their registers at the
+east of the register port to cluster 5, and the TAP's instruction and state
+decode from the west of the TAP to cluster 4, so those wires grow as below
+(change list of the hand-off). The reach model counts the detour both ways,
+so these paths take more than the tenth of the cycle that it allows for, and
+their slack is read from the timing table, not from the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - net
+     - cluster
+     - wire before, um
+     - wire after, um
+   * - ``_00261_`` (write data bit 0)
+     - 5
+     - 7.2
+     - 44.3
+   * - ``_00277_`` (write data bit 16)
+     - 5
+     - 2.3
+     - 48.4
+   * - ``net10435`` (core reset)
+     - 5
+     - 21.0
+     - 27.8
+   * - ``_10503_`` (address 0)
+     - 8
+     - 4.1
+     - 16.0
+   * - ``net11533``, ``_14634_``
+     - 4
+     - 15.9, 0.5
+     - 37.8, 26.9
+   * - ``_04047_``, ``_04046_``
+     - 4
+     - 0.5, 1.3
+     - 28.0, 27.7
+
+Timing. Each new path's worst slack and the spare's own delay on it, in the
+functional mode on sign-off's parasitics, from the flow's timer session
+(``make eco-paths-las_top_rev2``, ps, run 30). The counters and
+the read data register are on ``core_clk`` (943 ps), the TAP on
+``jtag_tck`` (10 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - spare
+     - SS setup slack
+     - SS delay
+     - FF hold slack
+     - FF delay
+   * - ``spare_c05_or2x2_0``
+     - 165.1
+     - 49.9
+     - 95.5
+     - 31.1
+   * - ``spare_c05_nor2x1_0``
+     - 97.7
+     - 34.5
+     - 86.1
+     - 24.6
+   * - ``spare_c05_invx1_0``
+     - 97.7
+     - 46.8
+     - 102.2
+     - 14.1
+   * - ``spare_c05_and2x2_0``
+     - 76.4
+     - 48.0
+     - 122.5
+     - 18.7
+   * - ``spare_c08_ao22x1_0``
+     - 111.9
+     - 55.3
+     - 82.9
+     - 20.9
+   * - TAP spares (six)
+     - 409.1 or more
+     - 17.3 to 58.5
+     - 76.4 or more
+     - 4.9 to 22.6
+
+The worst new path is the core reset's into the zero-read counter
+(``core_reset_done`` through ``net10435``, the spare AND2 and
+``load_slew31688`` to ``zero_read_count[9]``): it keeps 76.4 ps, against
+140.2 ps through ``_23194_`` in release 1.4, because the spare sits 5 um off
+the old path and the reset now passes one more buffer. Sign-off's own
+endpoint slacks give 143.3 and 79.3 ps for the same class (the comparison by
+class in the run record). The clear's path through the NOR2, inverter and
+AND2 keeps 97.7 ps. The top's worst setup slack (+35.2 ps) and hold slack
+(+13.0 ps) lie elsewhere. Nets that gained a load also slowed their other
+loads, by up to 70.7 ps on ``net6111`` (``!write``), whose worst path keeps
+more than 235 ps. Every new path is also timed in the capture mode (10 ns shift
+clocks), where the changed logic is the functional path into a scan
+flip-flop's data pin. The scan path (``SI``) of every changed register is
+untouched, and the TAP's registers are on no chain.
+
+Reset. The counters' reset stays synchronous: the spare AND2 takes the
+core reset's buffered complement (``net10435``), so a reset still clears
+both counters whatever the write data. The TAP's registers keep their
+asynchronous reset, and the forced bits act only in Capture-DR.
+
+Masks. The touched nets are routed on M2 to M4 with every other net held as
+it is. They lose their release 1.4 wires on M1 to M5 and their vias up to
+V4, since ``net26404`` ran on M5. The masks that change are M2 to M5 and V1
+to V4. M1 gains the pads of the new V1 vias, which lie inside the cells'
+pins, so its drawn shapes change and its merged geometry does not (the
+change list of the hand-off compares both). V5 to V8, M6 to M9 and every
+base layer stay as in release 1.4, and the revision's sign-off holds them
+(``[frozen]``). No cell is added, removed, moved or resized, and no fill
+changes.
+
+Nets. 32 nets are rerouted: 21 of release 1.4 (the nets whose pins change,
+the three clusters' tie nets among them) and 11 new ones named
+``rev2_*``. Logic that the change leaves unused stays in place; every gate
+of release 1.4 still drives a load.
+
+The routing session removes each touched net's wires whole and routes it
+again, so ``net26404`` loses its one M5 segment (1.7 um, with two V4 vias)
+although its trunk ends 5 um from cluster 5, and the unchanged parts of
+``net10435``, ``net6111``, ``net11533`` and ``net31662`` are routed anew.
+Keeping a touched net's trunk and cutting only its stubs would leave M5 and
+V4 as they are (seven masks in place of nine). The session has no such
+partial route, so this is left open for the next revision.
+
+Checks. Sign-off's frozen table holds the layers from V5 up (V9 is empty),
+the placement, base layers, ports, pins and the clock tree's cells, places
+and sinks; it does not hold the wires of untouched nets on M1 to M5, the
+clock tree's wires or the GDS. The change list is also a check of the
+project's own (``check-changes-las_top_rev2``): the DEFs and the GDS of
+release 1.4 and the revision may differ only in the touched nets' wires, so
+no cell, port, supply shape or other net may change. It was seen to fail on
+a copy of the revision's DEF with one held net's wire lengthened.
+
 Power grid and IR drop
 ----------------------
 
