@@ -17,7 +17,8 @@ top's global placement kept out of the spine between the write port and
 the page-table macro. The outlines, pins, grid and bumps are those of
 release 1.3. Figures on this page are from the layouts of run 27 and
 their sign-off runs (run 28), which the release run (run 29) rebuilt from
-a clean checkout.
+a clean checkout, and those of revision 2 of the top (section *Revision
+2*) from its sign-off run (run 31).
 
 Hand-off views
 --------------
@@ -687,10 +688,12 @@ partition), and the floorplan check holds them within 24 um. At SS one
 spare ``NAND2x1`` or ``INVx1`` at 20 um costs a path about 89 ps with the
 derate, and an ``AO22x1`` about 103 ps (specification, *Spare cells*).
 
-A metal-only fix is made on the level's routed database by routing alone.
+A metal-only fix is made on the level's routed layout by routing alone.
 The spare's pins are taken off the tie net and joined to the changed nets,
-the wires of every touched net are removed and routed again incrementally,
-and the GDS is written anew. The flow's own ECO stage is not such a
+the touched nets are routed again in a session that holds every other net
+as it is, and their routes are spliced into the level's final DEF, from
+which the GDS is written anew (``flow/common/metal_eco.tcl``, used for
+revision 2 of the top). The flow's own ECO stage is not such a
 procedure, because it legalizes the placement again and adds hold
 buffers. In the partition a fix may change the signal wires on M2 to M6
 and the vias V1 to V5. It must leave M1, which holds the cells' pins,

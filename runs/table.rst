@@ -333,3 +333,23 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,482 and 5,045
+   * - 30: revision 2, metal-only ECO of release 1.4's top, partial sign-off
+     - ``9e3e1ca`` to ``2433b04``
+     - las_top_rev2
+     - final layout; sign-off ``frozen``, ``equiv``, ``slack``, ``routing``, ``electrical``: PASS; own checks pass
+     - +35.2
+     - 0
+     - +13.0
+     - not routed globally (32 nets in the routing session)
+     - 0
+     - 5,045
+   * - 31: sign-off of revision 2, recorded, three loads, own checks
+     - ``26334e4``
+     - las_top_rev2
+     - whole sign-off: PASS (31 checks, metal-only goals met), own checks pass
+     - +35.2
+     - 0
+     - +13.0
+     - as run 30
+     - 0
+     - 5,045
