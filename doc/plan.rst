@@ -702,7 +702,7 @@ Logic. The nets below are those of release 1.4's routed top. A register's
    * - change
      - gates
    * - ``ERRORS`` clear by field
-     - The clear (a write to ``0x0C``) exists once, as its complement on ``net26404``. It reaches the counters through the AND2 ``_23194_`` (out of reset and no clear, on ``_10833_``), its buffer ``load_slew31688`` (on ``net31662``, with loads in both counters), the inverter ``_23211_`` and the OAI22 of each counter's bit 0. Revision 2 forms the dropped-write clear's complement as OR2 (``net26404``, write data bit 0's ``QN``) and the zero-read clear as NOR2 (``net26404``, bit 16's ``QN``) with an inverter. ``_23194_``, ``_23211_`` and the dropped-write counter's OAI22 take the first; the zero-read counter's OAI22 takes the second, and a spare AND2 of the reset and the zero-read clear's complement feeds ``load_slew31688``, whose seven dropped-write loads move to ``_10833_``.
+     - The clear (a write to ``0x0C``) exists once, as its complement on ``net26404``. It reaches the counters through the AND2 ``_23194_`` (out of reset and no clear, on ``_10833_``), its buffer ``load_slew31688`` (on ``net31662``, with loads in both counters), the inverter ``_23211_`` and the OAI22 of each counter's bit 0. Revision 2 forms the dropped-write clear's complement as OR2 (``net26404``, write data bit 0's ``QN``) and the zero-read clear as NOR2 (``net26404``, bit 16's ``QN``) with an inverter. ``_23194_``, ``_23211_`` and the dropped-write counter's OAI22 take the first; the zero-read counter's OAI22 takes the second, and a spare AND2 of the core reset's and the zero-read clear's complements feeds ``load_slew31688``, whose seven dropped-write loads move to ``_10833_``.
    * - ``ID`` bit 0
      - The AND5 ``_22866_`` that gives the read value's complement takes its input E from its input D (``_10502_``) in place of the ID address term (``_10504_``), so bit 0 of ``ID`` reads 0. No spare is used.
    * - ``ID`` bit 1
