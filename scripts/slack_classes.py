@@ -95,7 +95,7 @@ def main():
                 for _, name, count, worst_before, worst_after in sorted(rows):
                     print(f"  {name:60s} {count:6d} {worst_before:8.1f} {worst_after:8.1f} {worst_after - worst_before:+8.1f}")
                 moved = sorted(((after[key] - before[key], key) for key in set(before) & set(after)
-                                if min(before[key], after[key]) <= args.limit_ps), key=lambda item: item[0])
+                                if min(before[key], after[key]) <= args.limit_ps))
                 if moved:
                     print(f"  endpoints within the limit that lost most: "
                           + ", ".join(f"{end} from {start} {change:+.1f}" for change, (end, start) in moved[:args.moved]))
