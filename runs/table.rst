@@ -353,3 +353,13 @@ and the spine macros rest on their typical-only models.
      - as run 30
      - 0
      - 5,045
+   * - 32: release 1.5, make signoff from a clean checkout of ``26334e4``, 154 minutes
+     - ``26334e4``
+     - both, and revision 2 of the top
+     - make signoff with the release bars from an empty build: PASS at both levels under three loads and for revision 2, goals met, own checks pass on both tops; make handoff passed
+     - +36.5, +34.4 and +35.2
+     - 0
+     - +15.0, +13.1 and +13.0
+     - not read
+     - 0
+     - 2,482, 5,045 and 5,045
