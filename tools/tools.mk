@@ -42,12 +42,9 @@ las_part_macros = fakeram_256x64
 las_top_macros = fakeram7_256x32 fakeram7_64x28
 las_top_blackboxes = las_part
 
-# Revision 2 of the top: the top's RTL with the ECO's patches applied (a copy in
-# build/las_top_rev2/src), synthesized as las_top into build/las_top_rev2/synth.
-REVISIONS ?= las_top_rev2
-las_top_rev2_top = las_top
-las_top_rev2_macros = $(las_top_macros)
-las_top_rev2_blackboxes = $(las_top_blackboxes)
+# a revision of a level is synthesized into build/NAME with NAME_top, NAME_macros
+# and NAME_blackboxes set to the level's
+REVISIONS ?=
 SYNTH_DESIGNS = $(LEVELS) $(REVISIONS)
 design_top = $(or $($(1)_top),$(1))
 
