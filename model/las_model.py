@@ -25,8 +25,8 @@ OPEN = 3
 RETIRE = 4
 ENQUEUE = 5
 
-ID_VALUE = 0x4C415301
-IDCODE_VALUE = 0x14C41001
+ID_VALUE = 0x4C415302
+IDCODE_VALUE = 0x24C41001
 
 REG_ID = 0x00
 REG_COMMAND = 0x04
@@ -42,6 +42,10 @@ REG_COMPLETION = 0x24
 READ_LATENCY = 8
 CONFLICT_LATENCY = 9
 COUNTER_LIMIT = 0xFFFF
+
+# ERRORS is write one to clear, by field
+CLEAR_DROPPED = 1 << 0
+CLEAR_ZERO_READS = 1 << 16
 
 
 # layout
@@ -254,12 +258,12 @@ class Store:
     def read(self, handle, wave, vertex_a, vertex_b, group):
         """Returns (latency, 16 words): A's words 8k..8k+7, then B's."""
         latency = read_latency(vertex_a, vertex_b)
+        # the page comes from the owner table: another handle's page-table range may
+        # overlap this one's and overwrite its words
         page = self.page_of(handle, wave) if self.desc_valid[handle] else None
         if page is None:
             self.zero_reads = min(self.zero_reads + 1, COUNTER_LIMIT)
             return latency, [0] * 16
-        table_entry = self.page_table[(self.descriptors[handle] + wave) & 0xFF]
-        page = table_entry & 7
         words = []
         for vertex in (vertex_a, vertex_b):
             halves = {}
@@ -289,14 +293,22 @@ class Store:
 
     # registers
 
-    def register_write(self, address, data):
+    def register_write(self, address, data, write_dropped=False, read_error=False):
+        """write_dropped and read_error: error events in the cycle in which the write acts."""
         if address == REG_COMMAND:
             self.command(data)
         elif address == REG_ERRORS:
-            self.dropped_writes = 0
-            self.zero_reads = 0
+            if data & CLEAR_DROPPED:
+                self.dropped_writes = 0
+            if data & CLEAR_ZERO_READS:
+                self.zero_reads = 0
         elif address == REG_COMPLETION_SELECT:
             self.completion_select = data & 0x3F
+        # an event in the clearing cycle still counts
+        if write_dropped:
+            self.dropped_writes = min(self.dropped_writes + 1, COUNTER_LIMIT)
+        if read_error:
+            self.zero_reads = min(self.zero_reads + 1, COUNTER_LIMIT)
 
     def register_read(self, address):
         if address == REG_ID:

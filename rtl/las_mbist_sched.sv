@@ -45,11 +45,15 @@ module las_mbist_sched (
     .data_out({all_level, run_level, bist_select})
   );
 
+  // The three bits cross one by one, so a single update of the control register may
+  // reach the core over two edges. A run starts on the first edge that sees select
+  // and run both set, whichever came first, and its schedule is taken after the
+  // guard, when all-at-once has long arrived.
   always_ff @(posedge clk) begin
     if (!rst_n)
       run_previous <= 1'b0;
     else
-      run_previous <= run_level;
+      run_previous <= bist_select && run_level;
   end
 
   // groups
@@ -76,15 +80,16 @@ module las_mbist_sched (
           if (bist_select && run_level && !run_previous) begin
             running <= 1'b1;
             done <= 1'b0;
-            all_at_once <= all_level;
             wait_count <= '0;
             state <= GUARD;
           end
         end
         GUARD: begin
           wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'd63)
+          if (wait_count == 6'd63) begin
+            all_at_once <= all_level;
             state <= FIRST_START;
+          end
         end
         FIRST_START: begin
           part_bist_start <= all_at_once ? 4'b1111 : 4'b0011;

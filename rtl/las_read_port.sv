@@ -62,11 +62,13 @@ module las_read_port
   logic [1:0]  request_group;
   logic        request_conflict;
   logic [7:0]  owner_match;
+  logic [2:0]  request_page;
   logic        request_ok;
 
   logic        translate_valid;
   logic        translate_ok;
   logic [2:0]  translate_wave;
+  logic [2:0]  translate_page;
   logic [4:0]  translate_vertex_a;
   logic [4:0]  translate_vertex_b;
   logic [1:0]  translate_group;
@@ -74,6 +76,7 @@ module las_read_port
 
   logic        lookup_valid;
   logic        lookup_ok;
+  logic [2:0]  lookup_page;
   logic [4:0]  lookup_vertex_a;
   logic [4:0]  lookup_vertex_b;
   logic [1:0]  lookup_group;
@@ -137,10 +140,13 @@ module las_read_port
     request_conflict <= conflict;
   end
 
-  // handle and owner check
+  // handle and owner check; the matching owner entry gives the page, since another
+  // handle's range of page-table words may overlap this one's (at most one entry matches)
   always_comb begin
+    request_page = '0;
     for (int page = 0; page < PAGES; page++) begin
       owner_match[page] = owner_valid[page] && owner_handle[6*page +: 6] == request_handle && owner_wave[3*page +: 3] == request_wave;
+      request_page = request_page | ({3{owner_match[page]}} & 3'(page));
     end
   end
 
@@ -170,6 +176,7 @@ module las_read_port
 
   always_ff @(posedge clk) begin
     translate_wave <= request_wave;
+    translate_page <= request_page;
     translate_vertex_a <= request_vertex_a;
     translate_vertex_b <= request_vertex_b;
     translate_group <= request_group;
@@ -192,6 +199,7 @@ module las_read_port
   end
 
   always_ff @(posedge clk) begin
+    lookup_page <= translate_page;
     lookup_vertex_a <= translate_vertex_a;
     lookup_vertex_b <= translate_vertex_b;
     lookup_group <= translate_group;
@@ -199,7 +207,7 @@ module las_read_port
   end
 
   assign part_rd_valid = lookup_ok;
-  assign part_rd_page = pt_read_data[2:0];
+  assign part_rd_page = lookup_page;
   assign part_rd_vertex_a = lookup_vertex_a;
   assign part_rd_vertex_b = lookup_vertex_b;
   assign part_rd_group = lookup_group;

@@ -34,7 +34,7 @@ module las_tap (
   localparam logic [3:0] CONTROL_INSTRUCTION = 4'b1000;
   localparam logic [3:0] STATUS_INSTRUCTION  = 4'b1001;
   localparam logic [3:0] IR_CAPTURE_VALUE    = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE       = 32'h14C4_1001;
+  localparam logic [31:0] IDCODE_VALUE       = 32'h24C4_1001;
 
   tap_state_t  state;
   tap_state_t  next_state;
@@ -85,9 +85,11 @@ module las_tap (
     if (!jtag_trst_n) begin
       instruction_shift <= IDCODE_INSTRUCTION;
       instruction <= IDCODE_INSTRUCTION;
+    end else if (next_state == TEST_LOGIC_RESET) begin
+      instruction_shift <= IDCODE_INSTRUCTION;
+      instruction <= IDCODE_INSTRUCTION;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE_INSTRUCTION;
         CAPTURE_IR:       instruction_shift <= IR_CAPTURE_VALUE;
         SHIFT_IR:         instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
         UPDATE_IR:        instruction <= instruction_shift;
@@ -135,6 +137,8 @@ module las_tap (
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       data_shift <= '0;
+    end else if (next_state == TEST_LOGIC_RESET) begin
+      data_shift <= '0;
     end else begin
       case (state)
         CAPTURE_DR: data_shift <= data_captured;
@@ -144,9 +148,12 @@ module las_tap (
     end
   end
 
-  // memory test control
+  // memory test control; the edge that enters Test-Logic-Reset through TMS clears
+  // it, as it clears every register that the TAP reset clears
   always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n)
+      control <= '0;
+    else if (next_state == TEST_LOGIC_RESET)
       control <= '0;
     else if (state == UPDATE_DR && select_control)
       control <= data_shift[2:0];

@@ -117,6 +117,29 @@ def test_write_then_read_every_pair():
             assert latency == m.read_latency(vertex_a, vertex_b)
 
 
+def test_overlapping_page_table_ranges_read_own_page():
+    # handle 0 covers page-table words 0 to 7 and handle 1 words 4 to 7; each
+    # wave still reads the page that its own OPEN gave it
+    rng = random.Random(5)
+    store = m.Store()
+    store.command(m.alloc_word(0x00, 8))
+    store.command(m.alloc_word(0x04, 4))
+    pages = {}
+    for wave in range(4, 8):
+        pages[(0, wave)] = m.status_fields(store.command(m.open_word(0, wave)))["page"]
+    for wave in range(4):
+        pages[(1, wave)] = m.status_fields(store.command(m.open_word(1, wave)))["page"]
+    assert sorted(pages.values()) == list(range(8))
+    data_a = full_wave(store, 0, 4, rng)
+    data_b = full_wave(store, 1, 0, rng)
+    for handle, wave, data in ((0, 4, data_a), (1, 0, data_b)):
+        for vertex_a, vertex_b, group in ((0, 8, 0), (5, 30, 3)):
+            _, words = store.read(handle, wave, vertex_a, vertex_b, group)
+            expected = [data[(vertex_a, 8 * group + i)] for i in range(8)]
+            expected += [data[(vertex_b, 8 * group + i)] for i in range(8)]
+            assert words == expected
+
+
 def test_masked_lanes_keep_old_data_and_later_write_wins():
     rng = random.Random(2)
     store = m.Store()
@@ -192,7 +215,94 @@ def test_invalid_reads_and_dropped_beats_count():
     assert (latency, words) == (8, [0] * 16)
     assert store.register_read(m.REG_ERRORS) == (2 << 16) | 2
     store.register_write(m.REG_ERRORS, 0)
+    assert store.register_read(m.REG_ERRORS) == (2 << 16) | 2
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED | m.CLEAR_ZERO_READS)
     assert store.register_read(m.REG_ERRORS) == 0
+
+
+def errors_store(dropped, zero_reads):
+    store = m.Store()
+    for _ in range(dropped):
+        assert store.write_beat(1, 0, 0, 0, 0xFFFF, [0] * 16) is None
+    for _ in range(zero_reads):
+        assert store.read(1, 0, 0, 1, 0)[1] == [0] * 16
+    assert store.register_read(m.REG_ERRORS) == (zero_reads << 16) | dropped
+    return store
+
+
+def test_errors_write_one_to_clear_by_field():
+    cases = {
+        0x0000_0000: (5, 3),
+        0xFFFE_FFFE: (5, 3),
+        0x8000_8002: (5, 3),
+        0x0000_0001: (5, 0),
+        0xFFFE_FFFF: (5, 0),
+        0x0001_0000: (0, 3),
+        0xFFFF_FFFE: (0, 3),
+        0x0001_0001: (0, 0),
+        0xFFFF_FFFF: (0, 0),
+    }
+    for data, (zero_reads, dropped) in cases.items():
+        store = errors_store(3, 5)
+        store.register_write(m.REG_ERRORS, data)
+        assert store.register_read(m.REG_ERRORS) == (zero_reads << 16) | dropped, hex(data)
+    # other registers' writes leave ERRORS alone
+    store = errors_store(3, 5)
+    for address in (m.REG_ID, m.REG_STATUS, m.REG_PAGES, m.REG_COMPLETION_SELECT, 0x28):
+        store.register_write(address, 0xFFFF_FFFF)
+    assert store.register_read(m.REG_ERRORS) == (5 << 16) | 3
+
+
+def test_errors_event_in_clearing_cycle():
+    store = errors_store(3, 5)
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED, write_dropped=True)
+    assert store.register_read(m.REG_ERRORS) == (5 << 16) | 1
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == (6 << 16) | 0
+    store.register_write(m.REG_ERRORS, m.CLEAR_ZERO_READS, write_dropped=True, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == (1 << 16) | 1
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED | m.CLEAR_ZERO_READS, write_dropped=True, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == (1 << 16) | 1
+    store.register_write(m.REG_ERRORS, 0, write_dropped=True, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == (2 << 16) | 2
+
+
+def test_errors_saturate_and_clear_by_field():
+    store = m.Store()
+    store.dropped_writes = m.COUNTER_LIMIT - 1
+    store.zero_reads = m.COUNTER_LIMIT - 1
+    for _ in range(3):
+        store.write_beat(1, 0, 0, 0, 0xFFFF, [0] * 16)
+        store.read(1, 0, 0, 1, 0)
+    assert store.register_read(m.REG_ERRORS) == 0xFFFF_FFFF
+    store.register_write(m.REG_ERRORS, 0, write_dropped=True, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == 0xFFFF_FFFF
+    store.register_write(m.REG_ERRORS, m.CLEAR_ZERO_READS, write_dropped=True, read_error=True)
+    assert store.register_read(m.REG_ERRORS) == (1 << 16) | 0xFFFF
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED)
+    assert store.register_read(m.REG_ERRORS) == 1 << 16
+
+
+def test_core_reset_then_clear():
+    store = errors_store(3, 5)
+    store.reset_core()
+    assert store.register_read(m.REG_ERRORS) == 0
+    store.register_write(m.REG_ERRORS, m.CLEAR_DROPPED)
+    store.write_beat(1, 0, 0, 0, 0xFFFF, [0] * 16)
+    store.read(1, 0, 0, 1, 0)
+    assert store.register_read(m.REG_ERRORS) == (1 << 16) | 1
+
+
+def test_identification_of_revision_2():
+    store = m.Store()
+    assert store.register_read(m.REG_ID) == 0x4C415302
+    store.reset_core()
+    assert store.register_read(m.REG_ID) == m.ID_VALUE == 0x4C415302
+    assert m.IDCODE_VALUE == 0x24C41001
+    # IEEE 1149.1: version in [31:28], bit 0 set
+    assert m.IDCODE_VALUE >> 28 == 2
+    assert m.IDCODE_VALUE & 0x0FFFFFFF == 0x4C41001
+    assert m.IDCODE_VALUE & 1
 
 
 def test_release_order_oldest_ready_first():
