@@ -14,7 +14,7 @@ include flow/flow.mk
 # fragments with their own variables run as make files of their own
 SUBMAKE := $(MAKE) --no-print-directory -f
 
-.PHONY: help test ci bench bench-depth4 unit-benches checks signoff handoff signoff-las_top_rev2 checks-rev2
+.PHONY: help test ci bench bench-depth4 unit-benches checks signoff handoff
 
 help:
 	@echo "make test      the checks run on every landing (.ci/run)"
@@ -22,32 +22,6 @@ help:
 	@echo "make signoff   both levels to GDS, then every sign-off run and the project's own checks"
 	@echo "make handoff   the hand-off views in build/handoff"
 	@echo "make model     the protocol models (outside CI)"
-
-# Revision 2 of the top, a metal-only ECO of release 1.4: the RTL, the bench and
-# the reference model with the patches of eco/las_top_rev2 applied, as copies in
-# the build folder. A copy is rewritten only when its content changes.
-REV2 := las_top_rev2
-REV2_SRC := $(BUILD)/$(REV2)/src
-REV2_PATCHES := $(sort $(wildcard eco/$(REV2)/*.patch))
-REV2_INPUTS := $(sort $(wildcard rtl/*.sv)) tb/las_tb_pkg.sv tb/las_tb.sv model/las_model.py tests/test_model.py
-REV2_COPIES := $(addprefix $(REV2_SRC)/,$(REV2_INPUTS))
-
-.PHONY: rev2-src
-rev2-src: $(REV2_COPIES)
-
-$(REV2_COPIES) &: $(REV2_INPUTS) $(REV2_PATCHES)
-	rm -rf $(REV2_SRC).new
-	mkdir -p $(REV2_SRC).new
-	cp --parents $(REV2_INPUTS) $(REV2_SRC).new/
-	for patch in $(REV2_PATCHES); do \
-	  patch --quiet --forward --no-backup-if-mismatch --reject-file=- -d $(REV2_SRC).new -p1 -i $(CURDIR)/$$patch \
-	    || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	for file in $(REV2_INPUTS); do \
-	  mkdir -p $(REV2_SRC)/$$(dirname $$file); \
-	  cmp -s $(REV2_SRC).new/$$file $(REV2_SRC)/$$file || cp $(REV2_SRC).new/$$file $(REV2_SRC)/$$file; \
-	done
-	rm -rf $(REV2_SRC).new
 
 # simulation
 bench:
@@ -71,16 +45,13 @@ test: ci
 ci: ci-model ci-function ci-flow ci-early
 	@echo "ci: all checks passed"
 
-ci-model: rev2-src
-	python3 -m pytest -q tests/test_model.py
-	cd $(REV2_SRC) && python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# lock, design, bench, coverage and mutants of each level and of revision 2 of the top
-# (its patched RTL and bench), each in its own folder
-ci-function: rev2-src
+# lock, design, bench, coverage and mutants of each level, each in its own folder
+ci-function:
 	signoff run signoff/las_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_part
 	signoff run signoff/las_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_top
-	signoff run signoff/las_top_rev2.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/las_top_rev2
 
 # the partition through global placement, held to its floorplan, its placed
 # netlist proved equal to the RTL with scan held off, and its chains shifted
@@ -119,18 +90,7 @@ signoff-las_top: signoff-las_part final-las_top
 checks: signoff-las_top
 	$(SUBMAKE) scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
 
-# revision 2 of the top, after release 1.4's top, whose final layout is its start
-signoff-las_top_rev2: signoff-las_top final-las_top_rev2 synth-las_top_rev2 rev2-src
-	signoff run signoff/las_top_rev2.toml $(SIGNOFF_FLAGS) $(SIGNOFF_WHOLE_FLAGS)
-	signoff run signoff/las_top_rev2.toml -D load=-shift --only power,ir $(SIGNOFF_FLAGS)
-	signoff run signoff/las_top_rev2.toml -D load=-bist --only power,ir $(SIGNOFF_FLAGS)
-
-checks-rev2: signoff-las_top_rev2
-	$(SUBMAKE) scripts/checks.mk scan-shift mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks \
-	  REVISION=$(REV2)
-	$(MAKE) --no-print-directory check-floorplan-las_top_rev2 check-changes-las_top_rev2 eco-paths-las_top_rev2
-
-signoff: signoff-las_part signoff-las_top checks signoff-las_top_rev2 checks-rev2
+signoff: signoff-las_part signoff-las_top checks
 
 # hand-off views from the final layouts and the sign-off runs
 HANDOFF := $(BUILD)/handoff
@@ -143,7 +103,7 @@ define ir_map
 	  --worst-csv $(HANDOFF)/$(1)_ir$(or $(3),-func)_$(2)_worst.csv
 endef
 
-handoff: views-las_top views-las_top_rev2
+handoff: views-las_top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/constraints
 	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v) $(HANDOFF)/
@@ -167,25 +127,8 @@ handoff: views-las_top views-las_top_rev2
 	$(call ir_map,las_part,VSS,-bist,0.4)
 	$(call ir_map,las_top,VDD,-bist,2.0)
 	$(call ir_map,las_top,VSS,-bist,2.0)
-	$(MAKE) --no-print-directory handoff-rev2
 	@echo "handoff: views in $(HANDOFF); the drop maps and worst points rest on the typical-only SRAM model and are estimates,"
 	@echo "  and pessimistic: each bank counts the locked 3.0 mW on top of its model's own power (about 5.9 mW in all)"
-
-# revision 2 of the top beside release 1.4's views: the same cell, las_top, in
-# files named las_top_rev2, and the change list against release 1.4
-REV2_HANDOFF_VIEWS = $(call top_views,$(REV2_VIEWS_DIR)) $(call top_mode_views,$(REV2_VIEWS_DIR))
-
-.PHONY: handoff-rev2
-handoff-rev2: views-las_top_rev2
-	@test -d $(HANDOFF) || { echo "no $(HANDOFF): make handoff writes it"; exit 1; }
-	cp $(BUILD)/$(REV2)/final/las_top.gds $(HANDOFF)/$(REV2).gds
-	cp $(BUILD)/$(REV2)/final/las_top.v $(HANDOFF)/$(REV2).v
-	$(foreach view,$(REV2_HANDOFF_VIEWS),cp $(view) $(HANDOFF)/$(subst las_top,$(REV2),$(notdir $(view))) &&) true
-	$(foreach corner,SS TT FF,cp $(SIGNOFF_RUNS)/$(REV2)/parasitics/$(corner).spef $(HANDOFF)/$(REV2)_$(corner).spef &&) true
-	python3 scripts/spare_list.py $(BUILD)/$(REV2)/final/las_top.def -o $(HANDOFF)/$(REV2)_spares.csv
-	$(call eco_changes,$(BUILD)/$(REV2)/final/las_top.def,$(HANDOFF)/$(REV2)_changes)
-	$(call ir_map,$(REV2),VDD,,2.0)
-	$(call ir_map,$(REV2),VSS,,2.0)
 
 # the placed-level gate on a bad input: a bank moved past the die's edge
 .PHONY: check-placed-bad-case

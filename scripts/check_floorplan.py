@@ -549,7 +549,7 @@ def check_spares(report, level, design, sizes, lef_pins, config_path, used=froze
 
 
 def read_eco_map(path):
-    """The {instance pin net} connections of a metal-only ECO's map (flow/common/metal_eco.tcl
+    """The {instance pin net} connections of a metal-only ECO's map (the routing session
     sources it), names without the escapes of brackets."""
     try:
         text = Path(path).read_text()

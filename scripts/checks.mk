@@ -1,7 +1,7 @@
 # the project's own checks beside sign-off, from the project root:
 #   make -f scripts/checks.mk scan-shift scan-shift-part mbist-netlist reset-xprop flat-timing views-vs-flat metrics pin-tracks
 # CHECK_STAGE=placed runs them on the placed netlists in place of the final ones, and
-# REVISION=las_top_rev2 on that revision of the top, with its RTL, bench and sign-off run
+# REVISION=NAME on a revision of the top built in build/NAME, with its own design file and sign-off run
 
 include tools/checks.mk
 
