@@ -11,14 +11,15 @@ this page name the run that made them (the records are in ``runs/``).
 Figures that rest on the SRAM models are estimates, because the models
 have a typical view only.
 
-The layouts described here are those of release 1.4, which adds spare
-cells to both levels for metal-only fixes (*ECO provision*), with the
-top's global placement kept out of the spine between the write port and
-the page-table macro. The outlines, pins, grid and bumps are those of
-release 1.3. Figures on this page are from the layouts of run 27 and
-their sign-off runs (run 28), which the release run (run 29) rebuilt from
-a clean checkout, and those of revision 2 of the top (section *Revision
-2*) from its sign-off run (run 31).
+The layouts described here are those of release 1.6. Its top is a new
+layout of the RTL on release 1.4's floorplan, with the spare cells for
+metal-only fixes (*ECO provision*) and the top's global placement kept out
+of the spine between the write port and the page-table macro, and its
+partition is that of release 1.4. The outlines, pins, grid and bumps are
+those of release 1.3. Figures on this page are from release 1.4's layouts
+of run 27 and their sign-off runs (run 28), which the release run (run 29)
+rebuilt from a clean checkout. None of these figures is from release
+1.6's top.
 
 Hand-off views
 --------------
@@ -58,8 +59,6 @@ final layouts and the sign-off runs.
      - static drop maps under the functional, the shift and the memory-test load, red at the level's limit (estimates, pessimistic in the bank load)
    * - ``LEVEL_ir-func_NET_worst.csv``, ``LEVEL_ir-shift_NET_worst.csv``, ``LEVEL_ir-bist_NET_worst.csv``
      - the 20 worst points of each map, one for each 10 um square (estimates, as the maps)
-   * - ``las_top_rev2*``
-     - the views of revision 2 of the top (section *Revision 2*), named as release 1.4's with ``las_top_rev2`` in place of ``las_top``, and ``las_top_rev2_changes``, the change list against release 1.4
 
 The constraints source the sign-off command's SDC helper, which defines
 ``at_mean_arrival`` and is not part of the hand-off. A chip session that
@@ -326,7 +325,9 @@ The chip must:
 #. Assert ``jtag_trst_n`` at power-up. This clears ``MBIST_CONTROL``
    whether or not ``jtag_tck`` runs, so memory test cannot hold the ports
    or overwrite the macros. A copy whose TAP is not used can keep
-   ``jtag_trst_n`` low.
+   ``jtag_trst_n`` low. Test-Logic-Reset entered through ``jtag_tms``
+   clears ``MBIST_CONTROL`` as well, on the rising edge of ``jtag_tck``
+   that enters the state, but it needs ``jtag_tck`` running.
 #. Hold ``core_rst_n`` and ``reg_rst_n`` low for at least two cycles of
    their clock, with the clock running, because the synchronizers sample
    the reset as data. The two may be asserted at any time and in any
@@ -346,17 +347,18 @@ session.
 Port timing
 -----------
 
-A budget is the part of the period that the chip may use outside the
-block. For an input it runs from the clock edge to the pin, and for an
-output from the pin to the capturing edge. The block takes the remainder
-of the period. Each budget counts from the mean arrival of the port's
-clock at the top's registers, which hold each port next to its pins, and
-not from the clock pin. No register of a partition sees a top port. The
-Liberty views include the delay from the clock pin to that mean arrival,
-so the chip's timing with the views sees it. The minimum delay is 0 at
-all ports. Inputs are modelled as driven by BUFx2_ASAP7_75t_R and outputs
-as loaded with 10 fF, so the chip should drive each input from a cell at
-least that strong and keep each output's load within 10 fF.
+A budget is the part of the period that the chip may use outside the block.
+For an input it runs from the clock edge to the pin, and for an output from
+the pin to the capturing edge. The block takes the remainder of the period.
+Each budget counts from the mean arrival of the port's clock at the top's
+registers, which hold each port next to its pins (but for the path to
+``reg_ready`` below), and not from the clock pin. No register of a
+partition sees a top port. The Liberty views include the delay from the
+clock pin to that mean arrival, so the chip's timing with the views sees
+it. The minimum delay is 0 at all ports. Inputs are modelled as driven by
+BUFx2_ASAP7_75t_R and outputs as loaded with 10 fF, so the chip should
+drive each input from a cell at least that strong and keep each output's
+load within 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +385,8 @@ least that strong and keep each output's load within 10 fF.
    * - register port
      - ``reg_*``, with ``reg_rst_n``
      - ``reg_clk``
-     - 2.0 ns
-     - 3.0 ns
+     - 2.0 ns, and 4.0 ns on the path to ``reg_ready`` below
+     - 3.0 ns, and 1.0 ns on the path to ``reg_ready``
      - func, bist
    * - JTAG
      - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``, ``jtag_tdo``
@@ -404,6 +406,13 @@ least that strong and keep each output's load within 10 fF.
      - 4 ns
      - 6 ns
      - shift, capture
+
+While memory test is selected, ``reg_ready`` falls in the cycle in which a
+write to ``COMMAND`` is offered, through a combinational path from
+``reg_valid``, ``reg_write`` and ``reg_addr`` to ``reg_ready``. The chip
+launches those inputs and captures ``reg_ready`` in one ``reg_clk`` cycle,
+so its share of that path is the register port's input and output budgets
+together. The constraints time the path with those same delays.
 
 Some ports are not timed against a clock:
 
@@ -574,7 +583,8 @@ value ``0101``). It has no boundary-scan register and only the
 instructions below. ``jtag_tdo`` changes on the falling edge of
 ``jtag_tck``. Outside Shift-IR and Shift-DR it is driven to 0, not left at
 high impedance, so the copies' TAPs can be chained from TDO to TDI but not
-wired to a common TDO. All copies return the same IDCODE.
+wired to a common TDO. All copies return the same IDCODE, which does not
+tell this layout from release 1.5's revision 2 (see *Revision 2*).
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +597,7 @@ wired to a common TDO. All copies return the same IDCODE.
    * - 0001
      - ``IDCODE``
      - 32
-     - ``0x14C41001``, selected after reset
+     - ``0x24C41001``, selected after reset
    * - 1000
      - ``MBIST_CONTROL``
      - 3
@@ -623,10 +633,11 @@ Memory test is run through the TAP:
 #. With ``core_clk`` and ``reg_clk`` running, write 001 to
    ``MBIST_CONTROL``. The write and read ports drop their ready, writes to
    ``COMMAND`` are held off and the macros belong to the test engines.
-#. Write 011 to start the default schedule. To test all 34 macros at once,
-   write 101 and then 111, so that the all-at-once bit has settled when
-   run rises. A run starts on the rising edge of run, so write 001 again
-   before the next one.
+#. Write 011 to start the default schedule, or 111 to test all 34 macros
+   at once. A run starts on the first core edge that sees select and run
+   both set and takes the schedule at the end of its guard, so steps 1 and
+   2 may also be one write. A rise of run during a run is ignored, and run
+   must be cleared (write 001) before the next run.
 #. Select ``MBIST_STATUS`` and shift it out until done (bit 34) is 1.
 #. Read the fail bits. A 1 marks a failing macro. The bits read 0 until
    done is set and do not change after it.
@@ -692,8 +703,9 @@ A metal-only fix is made on the level's routed layout by routing alone.
 The spare's pins are taken off the tie net and joined to the changed nets,
 the touched nets are routed again in a session that holds every other net
 as it is, and their routes are spliced into the level's final DEF, from
-which the GDS is written anew (``flow/common/metal_eco.tcl``, used for
-revision 2 of the top). The flow's own ECO stage is not such a
+which the GDS is written anew. The scripts of release 1.5's revision 2
+(``eco/las_top_rev2/``) follow this procedure and are kept as its pattern,
+outside the build. The flow's own ECO stage is not such a
 procedure, because it legalizes the placement again and adds hold
 buffers. In the partition a fix may change the signal wires on M2 to M6
 and the vias V1 to V5. It must leave M1, which holds the cells' pins,
@@ -711,56 +723,25 @@ A spare flip-flop takes its clock from a leaf of the tree near its
 cluster. That moves the arrival of the leaf's other registers, from whose
 mean the port budgets count, so sign-off must time the level again. The
 bank channels' clusters lie next to gated bank clocks, which suit only a
-register of that bank. The layouts of release 1.4 are the base for such a
-fix.
+register of that bank. The release's final layouts are the base for such
+a fix.
 
 Revision 2
 ----------
 
-Revision 2 of the top is a metal-only change of release 1.4 (interface
-manual, *Revisions*): ``ERRORS`` is cleared by field, ``ID`` reads
-``0x4C415302`` and ``IDCODE`` is ``0x24C41001``. The chip can take it as a
-new set of metal masks over release 1.4's base masks. The partition, its
-views and its GDS are those of release 1.4.
+The block's registers behave as revision 2 of the top in release 1.5
+(interface manual, section "Register port"): ``ERRORS`` is cleared by
+field, ``ID`` reads ``0x4C415302`` and ``IDCODE`` is ``0x24C41001``.
+Release 1.5's revision 2 was a metal-only change of release 1.4, made with
+the spare cells. Release 1.6 is a new layout of the top, so the chip takes
+new base and metal masks for it, and the hand-off holds its views in place
+of those of release 1.5's two tops.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - item
-     - revision 2 against release 1.4
-   * - base layers and cells
-     - unchanged: no cell added, removed, moved or resized, fill unchanged
-   * - masks
-     - M2 to M5 and V1 to V4 change. M1 gains via pads inside the cells' pins, so its merged geometry is unchanged. V5 to V8 and M6 to M9 are unchanged (the change list gives what differs on each layer)
-   * - spares
-     - 11 of the top's 323 are used, in clusters 4, 5 and 8 (``las_top_rev2_changes``)
-   * - nets
-     - 32 rerouted, 11 of them new (``rev2_*``)
-   * - pins, outline, abstract
-     - unchanged; ``las_top_rev2.lef`` equals ``las_top.lef`` in pins and obstructions
-   * - timing views
-     - new, from the revised layout, in every mode that release 1.4 has; their arcs are the same and the figures move by a few picoseconds
-   * - constraints
-     - unchanged
-   * - identification
-     - ``ID`` and ``IDCODE`` as above; a tester's ``IDCODE`` check must accept the revision that is fitted
-
-The views of revision 2 are handed off beside release 1.4's, in files
-named ``las_top_rev2*`` that hold the same cell, ``las_top``: the GDS, the
-netlist, the SPEF of each corner, the LEF, the Liberty views of the
-functional, shift and capture modes at SS and FF, the spare list, the
-drop maps of the functional load and the change list. A chip takes one
-revision's files for every view, never a mix.
-
-The change was made by the procedure of *ECO provision*: the ECO map
-(``flow/las_top_rev2/eco_map.tcl``) moves spare pins off their tie nets
-and onto the changed nets, and the touched nets are routed in a session
-in which every other net is held as it is, on M2 to M4. Release 1.4's
-routed top, rebuilt byte for byte by ``make``, is the start, and the
-revision has a sign-off configuration of its own with release 1.4's
-limits and a frozen table that holds the ports, pins, outline, placement,
-base layers, clock tree and the layers from V5 up.
+The block's identification cannot tell release 1.6 from release 1.5's
+revision 2, because both return these values. A chip that must tell them
+apart does so by its own identification (the chip's own ID or revision
+register). Release 1.4's top returns ``0x4C415301`` and ``0x14C41001``,
+and any write to its ``ERRORS`` clears both fields.
 
 Timing and power models
 -----------------------

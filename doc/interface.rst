@@ -8,7 +8,8 @@ the RTL is held to it. Cycle numbers count core clock cycles, and a transfer
 is accepted in a cycle in which its valid and ready are both high at the
 rising edge that ends the cycle. That edge is the clock as the top's own
 registers receive it: every port of ``las_top`` is registered next to its
-pins by a register of the top, and the port budgets of the specification
+pins by a register of the top, except for one path to ``reg_ready`` while
+memory test is selected (below), and the port budgets of the specification
 (*Timing budgets*) count from the mean arrival of the port's clock at the
 top's registers, not at the partitions'.
 
@@ -152,7 +153,12 @@ Ports of las_top
 
 Every input is sampled by the rising edge of its own clock. The
 ``rd_launch_*``, ``rd_resp_*``, ``wr_ready`` and ``reg_*`` outputs change
-only after a rising edge of their clock.
+only after a rising edge of their clock, except ``reg_ready`` while memory
+test is selected, which falls within the cycle in which a write to
+``COMMAND`` is offered. That path runs from ``reg_valid``, ``reg_write`` and
+``reg_addr`` to ``reg_ready`` and is timed by the register port's input and
+output delays of 2.0 ns each, which leave it 1.0 ns of the 5 ns ``reg_clk``
+period.
 
 Data layout
 -----------
@@ -185,19 +191,21 @@ contents. The beat's page is found by comparing ``wr_handle`` and
   within a bounded time (below); a read that reaches a bank before them
   returns the old contents.
 * A beat whose wave is not open is accepted and dropped, and counts in
-  ``ERRORS``. It takes no credit, so it never delays later beats.
+  ``ERRORS``. It takes no staging entry. While a partition has one free
+  entry left, it holds ``wr_ready`` low in the next cycle, as a written beat
+  does.
 * Two writes of one word land in the order they were accepted.
 * The beat with ``wr_last`` ends the wave. The wave is complete once every
   partition has written that beat and every beat accepted before it.
 
-``wr_ready`` is low while the core domain is in reset (and four cycles
-after), while memory test is selected, while ``scan_mode`` is 1, during a
-retire (below) and when any partition has no free staging entry counted at
-the top. Every beat takes one entry in every partition, masked lanes
-included. The top's credit loop is four cycles long, so from a staging depth
-of 4 upwards one beat per cycle is accepted while no reads are made. With
-both streams busy the reads keep bank priority, and a write waits for the
-banks that reads leave free.
+``wr_ready`` is low while the core domain is in reset (and at least four cycles
+after), while memory test is selected, while ``scan_mode`` is 1 (from the
+second ``scan_clk_phase0`` edge on), during a retire (below) and when any
+partition has no free staging entry counted at the top. Every beat takes one
+entry in every partition, masked lanes included. The top's credit loop is
+four cycles long, so from a staging depth of 4 upwards one beat per cycle is
+accepted while no reads are made. With both streams busy the reads keep bank
+priority, and a write waits for the banks that reads leave free.
 
 Read port
 ---------
@@ -206,6 +214,9 @@ A request names vertices ``A`` and ``B`` of wave ``rd_wave`` of handle
 ``rd_handle`` and group ``k = rd_group``. The response carries words ``8k``
 to ``8k+7`` of ``A`` in ``rd_resp_data[511:0]`` (word ``8k+i`` at
 ``64 i +: 64``) and the same words of ``B`` in ``rd_resp_data[1023:512]``.
+The read's page is the one whose owner entry holds ``rd_handle`` and
+``rd_wave``. The page-table ranges of two handles (base plus wave, modulo
+256) may overlap, and each wave still reads its own page.
 
 .. list-table::
    :header-rows: 1
@@ -219,15 +230,19 @@ to ``8k+7`` of ``A`` in ``rd_resp_data[511:0]`` (word ``8k+i`` at
      - ``rd_resp_valid`` in cycle ``c + 9``; ``rd_ready`` is low in cycle ``c + 1``
    * - handle not valid, or wave not open
      - all zeros, at the same latency, counted in ``ERRORS``
-   * - wave open but not yet released
-     - undefined data
+   * - wave open but not yet complete
+     - each word as its bank holds it when read
    * - word written by a beat that is still staged
      - old or new contents (order free)
 
-``rd_ready`` is low while the core domain is in reset (and four cycles
-after), while memory test is selected, while ``scan_mode`` is 1, in the
-cycle after a conflicting pair, for one cycle for each ``ALLOC`` or ``OPEN``
-command (the command uses the descriptor and page-table macros), and for
+A beat of the same word accepted in the read's cycle or the next may be
+seen; a later one is not.
+
+``rd_ready`` is low while the core domain is in reset (and at least four cycles
+after), while memory test is selected, while ``scan_mode`` is 1 (from the
+second ``scan_clk_phase0`` edge on), in the cycle after a conflicting pair,
+for one cycle for each ``ALLOC`` or ``OPEN`` command (a refused one may leave
+it out), which uses the descriptor and page-table macros, and for
 one cycle whenever a partition has held staged beats for 8 cycles in a row
 without returning a credit. The last rule bounds how long reads can starve
 writes, whether or not further beats are offered: the bubble frees every
@@ -253,8 +268,8 @@ wave number therefore waits for the new wave.
 
 Two rules bind the software that issues commands, because the store does
 not check them. A wave must not be retired while a consumer that needs it
-is pending, offered on the launch port or still reading it; the store
-launches such a consumer against the new contents of the wave number.
+is pending (offered on the launch port included) or still reading it; the
+store launches such a consumer against the new contents of the wave number.
 Software must also keep a free page for every wave that a pending consumer
 needs and that is not yet open; when open waves hold every page and their
 consumers wait for unopened waves, nothing completes.
@@ -279,23 +294,23 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
    * - 0x00
      - ``ID``
      - RO
-     - ``0x4C415302`` in revision 2, ``0x4C415301`` in revision 1 (section Revisions)
+     - ``0x4C415302`` (section Identification)
    * - 0x04
      - ``COMMAND``
      - WO
-     - a write executes one command (below)
+     - a write executes one command (below); reads as 0
    * - 0x08
      - ``STATUS``
      - RO
-     - last command: [2:0] result, [8:3] handle (the new handle for ``ALLOC``, else the command's), [11:9] page (for a successful ``OPEN``), [15:12] opcode; 0 after reset
+     - last command: [2:0] result, [8:3] handle (the new handle for ``ALLOC``, 0 for ``NO_HANDLE``, else the command's), [11:9] page (for a successful ``OPEN``, otherwise undefined), [15:12] opcode; 0 after reset
    * - 0x0C
      - ``ERRORS``
      - RO, W1C by field
-     - [15:0] write beats dropped, [31:16] reads answered with zeros; each saturates at 0xFFFF. In revision 2 a write with data bit 0 set clears [15:0] and one with bit 16 set clears [31:16]; in revision 1 every write clears both (section Revisions)
+     - [15:0] write beats dropped, [31:16] reads answered with zeros; each saturates at 0xFFFF. A write with data bit 0 set clears [15:0] and one with bit 16 set clears [31:16]; other bits are ignored
    * - 0x10
      - ``PAGES``
      - RO
-     - [7:0] free pages, [15:8] owner entries valid
+     - [7:0] free-page flags, [15:8] owner-entry valid flags, bit ``p`` for page ``p``
    * - 0x14
      - ``HANDLES_LO``
      - RO
@@ -307,7 +322,7 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
    * - 0x1C
      - ``SCOREBOARD``
      - RO
-     - [4:0] pending consumer waves
+     - [4:0] consumer waves enqueued and not yet launched, those in the launch buffer included
    * - 0x20
      - ``COMPLETION_SELECT``
      - RW
@@ -317,8 +332,11 @@ cycle. While memory test is selected, a write to ``COMMAND`` is not accepted
      - RO
      - [7:0] completion bits of the selected handle
 
-Every register reads 0 after a core reset, but ``ID``. Other addresses read
-as zero and ignore writes. Result codes: 0 ``OK``,
+Every register reads 0 after a core reset, but ``ID`` and ``PAGES``
+(``0x000000FF``). Other addresses read as zero and ignore writes. An event
+in the cycle that clears its ``ERRORS`` field leaves the field at 1, since
+the clear and the count take effect in the same cycle. Events that arrive
+between a read of a field and its clear are lost. Result codes: 0 ``OK``,
 1 ``NO_HANDLE``, 2 ``NO_PAGE``, 3 ``BAD_HANDLE``, 4 ``BAD_WAVE``, 5 ``FULL``,
 6 ``ILLEGAL``.
 
@@ -341,7 +359,7 @@ as zero and ignore writes. Result codes: 0 ``OK``,
    * - 3
      - ``OPEN``
      - [5:0] handle, [8:6] wave
-     - the lowest free page is mapped to the wave; ``BAD_HANDLE``, ``BAD_WAVE`` (beyond the count, or already open) or ``NO_PAGE``
+     - the lowest free page is mapped to the wave; ``BAD_HANDLE``, ``BAD_WAVE`` (already open, or beyond the count) or ``NO_PAGE`` (checked in this order)
    * - 4
      - ``RETIRE``
      - [5:0] handle, [8:6] wave
@@ -349,11 +367,13 @@ as zero and ignore writes. Result codes: 0 ``OK``,
    * - 5
      - ``ENQUEUE``
      - [5:0] handle, [11:6] tag, [19:12] need mask
-     - adds a pending consumer wave; ``BAD_HANDLE`` or ``FULL`` (16 pending)
+     - adds a pending consumer wave; ``BAD_HANDLE`` or ``FULL`` (16 pending, counted as in ``SCOREBOARD``)
    * - other
      -
      -
      - ``ILLEGAL``
+
+Other bits are ignored.
 
 The descriptor (macro word at the handle) holds [7:0] page-table base,
 [10:8] wave count minus 1 and [18:11] stage pair. The page-table entry
@@ -364,11 +384,11 @@ only behind them, because the macros keep their contents through a reset and
 memory test overwrites them.
 
 Retire holds ``wr_ready`` low until every partition's staging buffer is
-empty and at least 8 cycles have passed, and completes after that. The
-command takes effect in the core domain some cycles after the register port
-accepts it: a read accepted before the register port accepted the retire
-returns the old data, one accepted after the retire completed returns zeros,
-and one accepted in between returns either.
+empty and at least 8 cycles have passed, and completes after that, with its
+page free. The command takes effect in the core domain some cycles after the
+register port accepts it: a read accepted before the register port accepted
+the retire returns the old data, one accepted after the retire completed
+returns zeros, and one accepted in between returns either.
 
 Test access port
 ----------------
@@ -392,7 +412,7 @@ block's port has no high-impedance state.
    * - 0001
      - ``IDCODE``
      - 32
-     - ``0x24C41001`` in revision 2, ``0x14C41001`` in revision 1; selected after reset
+     - ``0x24C41001`` (section Identification); selected in Test-Logic-Reset
    * - 1000
      - ``MBIST_CONTROL``
      - 3
@@ -412,13 +432,26 @@ captured from the core domain through synchronizers; the fail bits are
 stable once done is set.
 
 Setting select puts the store into memory-test mode: the write and read
-ports are not ready and the macros belong to the test engines. A rising run
-starts March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
-on every macro: by default partitions 0 and 1 first, then partitions 2 and
-3 with the two top macros, so that at most 18 macros run together; with all
-at once set, all 34 together. Fail bits are sticky and cleared when a run
-starts; done is set when the run ends. Clearing select applies the core
-reset, after which the store is empty and ready.
+ports are not ready and the macros belong to the test engines. The write and
+read ports drop their ready within five ``core_clk`` cycles, and writes to
+``COMMAND`` are refused within four ``reg_clk`` cycles, after ``jtag_tck``
+leaves Update-DR. A ``COMMAND`` accepted before then runs at most once. An
+``ALLOC`` or ``OPEN`` among them that finds the macros taken by memory test
+waits until memory test ends, and is then either executed or answered
+without being executed. Select memory test with the ports idle. A beat or
+read in flight when select takes effect may be lost or answered with
+undefined data.
+
+A run starts on the first ``core_clk`` edge that sees select and run both
+set, whether one update set both or two updates set them in either order.
+It runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
+on every macro: by default partitions 0 and 1 first, then partitions 2 and 3
+with the two top macros, so that at most 18 macros run together; with all
+at once set, all 34 together. All at once is taken at the end of a
+64-cycle guard that follows the start, so an update from 001 to 111 runs
+all at once. A rising run during a run is ignored. Fail bits are sticky and
+cleared when a run starts; done is set when the run ends. Clearing select
+applies the core reset, after which the store is empty and ready.
 
 Scan
 ----
@@ -432,37 +465,14 @@ Chains use scan flip-flops with an inverting output, so a chain inverts the
 data of every other stage; the chain list in the build gives the polarity
 of each bit. The TAP is not on the chains.
 
-Revisions
----------
+Identification
+--------------
 
-Revision 1 is release 1.4. Revision 2 is a metal-only change of it, with
-the same ports, pins, timing views' arcs and partition. It differs in two
-registers of the register port and in the TAP's ``IDCODE``. Software and
-the tester tell the two apart by ``ID`` and by ``IDCODE`` (version field).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - register
-     - revision 1
-     - revision 2
-   * - ``ID``
-     - ``0x4C415301``
-     - ``0x4C415302``
-   * - ``IDCODE``
-     - ``0x14C41001`` (version 1)
-     - ``0x24C41001`` (version 2)
-   * - ``ERRORS`` write
-     - clears both fields, whatever the data
-     - data bit 0 clears [15:0], bit 16 clears [31:16], both bits clear both; other bits are ignored, and a write with neither clears nothing
-
-In both revisions an event in the clearing cycle leaves its field at 1,
-since the clear and the count take effect in the same cycle. A write to
-``ERRORS`` completes like any other write, and its response carries no
-data. In revision 2 software can clear one counter and keep counting the
-other's events. Events that arrive between a read of a field and its clear
-are lost in both revisions.
+``ID`` reads ``0x4C415302`` and ``IDCODE`` is ``0x24C41001``. These values
+identify this design. Release 1.5's revision 2 returns the same ``ID`` and
+``IDCODE``, so software and the tester tell the two apart by the chip's own
+identification. Release 1.4's top returns ``0x4C415301`` and
+``0x14C41001``, and any write to its ``ERRORS`` clears both fields.
 
 Clocks, modes and resets
 ------------------------
@@ -495,11 +505,11 @@ the TAP asynchronously, so it works with ``jtag_tck`` stopped.
    * - reset
      - effect
    * - core alone
-     - Clears the descriptor-valid flags, owner table, free-page list, completion bits, scoreboard, credits, error counters, the read pipeline and the partitions' staging. Write, read and launch ports are idle until four cycles after it ends. A register command in flight is executed at most once and its transaction completes: one whose request was raised before the reset is answered without being executed (a read then returns 0), one raised while the core was in reset is executed after it.
+     - Clears the descriptor-valid flags, owner table, free-page list, completion bits, scoreboard, credits, error counters, the read pipeline and the partitions' staging. Write, read and launch ports are idle for at least four cycles after it ends. A register command in flight is executed at most once and its transaction completes: one whose request was raised before the reset is answered without being executed (a read then returns 0), one raised while the core was in reset is executed after it. If select and run are both set, a memory-test run starts again after the reset, whether or not one was in progress, and done is set a full run later.
    * - register port alone
      - Drops the transaction in flight without a response; a command that the core already executed stays done. The core domain is not disturbed. The internal reset acts within four ``reg_clk`` edges of ``reg_rst_n`` falling; a response due in that window may still appear.
    * - TAP alone
-     - Selects ``IDCODE`` and clears ``MBIST_CONTROL``. If memory test was selected, that deselects it and so applies the core reset; otherwise nothing else changes.
+     - Selects ``IDCODE`` and clears ``MBIST_CONTROL``. The rising edge of ``jtag_tck`` that enters Test-Logic-Reset through ``jtag_tms`` does the same. If memory test was selected, that deselects it and so applies the core reset; otherwise nothing else changes.
    * - leaving shift
      - When ``scan_mode`` falls, both the core and the register-port domains are reset, and their ports stay not ready until both resets have ended.
    * - leaving memory test

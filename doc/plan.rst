@@ -26,7 +26,7 @@ Units
      - west-end port register with the owner-table lookup on the pins, lane steering, credit counters
    * - las_top
      - read port
-     - request register, translation through the descriptor and page-table macros, four-way combine, combine and output registers at the east end
+     - request register, page from the owner table, descriptor and page-table macro reads, four-way combine, combine and output registers at the east end
    * - las_top
      - handle allocator
      - descriptor macro (64x28), page-table macro (256x32), owner table and descriptor-valid flags in flip-flops, free-page list, command engine
@@ -243,19 +243,19 @@ Read pipeline
    * - R1
      - 1
      - spine, east end
-     - request register; descriptor-valid flag and owner check; the conflict flag, computed from the pins, drops ``rd_ready`` for the next cycle
+     - request register; descriptor-valid flag and owner check, whose matching entry gives the page; the conflict flag, computed from the pins, drops ``rd_ready`` for the next cycle
    * - R2
      - 2
      - spine, centre
-     - descriptor macro address (the handle)
+     - descriptor macro address (the handle); the page is registered with the request
    * - R3
      - 3
      - spine, west half, at the page-table macro
-     - page-table macro address (descriptor base plus wave)
+     - page-table macro address (descriptor base plus wave); the page is registered again
    * - R4
      - 4
      - partition
-     - read command register; the page comes straight from the page-table macro
+     - read command register, with the page from R3
    * - R5
      - 5
      - partition
@@ -272,6 +272,14 @@ Read pipeline
      - 8
      - spine, east end
      - output register driving ``rd_resp_*``
+
+A read's page is that of the owner entry that holds the read's handle and
+wave. At most one entry matches, because ``OPEN`` refuses a wave that is
+already open, so the handles' page-table ranges (base plus wave, modulo
+256) may overlap and each wave still reads its own page. The descriptor and
+page-table macros are read at R2 and R3, but their words do not decide the
+page. The page-table macro is written by ``OPEN`` and tested by memory
+test, and no read uses its word.
 
 Output word ``i`` of vertex ``A`` comes from partition ``(i + A) mod 4``:
 its low word for ``i < 4`` and its high word otherwise. The response's time
@@ -380,10 +388,13 @@ domain and then act synchronously, because ASAP7 scan flip-flops have no
 asynchronous reset. The partitions receive a registered copy of the core
 reset. The TAP and its registers are built from DFFASRHQNx1 and reset
 asynchronously by ``jtag_trst_n``, so a power-up with ``jtag_tck`` stopped
-still leaves memory test deselected. Leaving memory test applies the core
-reset, and leaving shift applies the core and register-port resets, so the
-logic starts from a known state whatever the test left in it. The effects of
-each reset alone are listed in the interface manual.
+still leaves memory test deselected. Test-Logic-Reset entered through
+``jtag_tms`` clears ``MBIST_CONTROL`` and returns every other TAP register
+to its reset value on the rising edge of ``jtag_tck`` that enters the state.
+Leaving memory test applies the core reset, and leaving shift applies the
+core and register-port resets, so the logic starts from a known state
+whatever the test left in it. The effects of each reset alone are listed in
+the interface manual.
 
 Test
 ----
@@ -403,7 +414,12 @@ the top has two for its macros. The TAP's ``MBIST_CONTROL`` selects the mode
 and starts the scheduler, which by default runs partitions 0 and 1, then 2
 and 3 with the top macros, so at most 18 macros run together
 (``MBIST_STATUS`` gives a sticky fail bit per macro and a done bit). This
-is the scheduled memory test of the reference survey, section 1.
+is the scheduled memory test of the reference survey, section 1. Select,
+run and all-at-once reach the core clock through separate synchronizer
+flops, so one update of the control can arrive over two edges. A run
+therefore starts on the first core edge that sees select and run both set,
+and the schedule is taken at the end of the run's 64-cycle guard, when
+all-at-once has arrived. A rise of run during a run is ignored.
 
 Clock gates stand at bank level (each bank's macro clock) and at wave-slot
 level (the per-page owner entries and reports and the scoreboard entries).
@@ -505,14 +521,12 @@ as the nets that cross a vertical cut through the spine.
   place, and R3, the page-table macro's address, moves with the macro. The
   path from the descriptor's output through the base-plus-wave adder to
   that address grows from about 55 to 72 um. The page-table macro's data
-  (the 3-bit physical page) leaves its pins near its south end at
-  x = 129.2 um for the partitions' ``rd_page`` pins at their inner ends,
-  about 34, 75, 57 and 98 um away (south-west, north-west, south-east and
-  north-east copy) against 24, 66, 33 and 75 um before. In run 19 every
-  path through either macro had more than 100 ps of slack at SS (flat
-  timing, no path of their classes within 100 ps of failing), and 24 um
-  more of buffered wire costs about 20 ps. The partition's budgets stay as
-  signed off, and the top's sign-off and flat timing time these paths.
+  feeds only its test engine, since a read's page comes from the owner
+  table and reaches the partitions' ``rd_page`` pins from the R3 register.
+  In run 19 every path through either macro had more than 100 ps of slack
+  at SS (flat timing, no path of their classes within 100 ps of failing).
+  The partition's budgets stay as signed off, and the top's sign-off and
+  flat timing time these paths.
 - Supply drop. The grid keeps its layers and pitches. The die keeps 7 bump
   columns and 4 bump rows, centred at y = 96.39 um, so the rows stand at
   y = 21.39, 71.39, 121.39 and 171.39 um: the outer rows 21.4 um in from
@@ -684,230 +698,17 @@ lists the spare flip-flops as outside the chains by design.
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 changes two registers of the top (interface manual, section
-Revisions) in metal and vias alone, on release 1.4's routed top: ``ERRORS``
-is cleared by field (write one to clear, data bit 0 for ``[15:0]`` and bit
-16 for ``[31:16]``), and ``ID`` and ``IDCODE`` carry revision 2. The
-partition is not changed. The RTL change is a patch on a copy
-(``eco/las_top_rev2/``), and the layout change is a scripted stage
-(``flow/las_top_rev2/eco_map.tcl``, ``flow/common/metal_eco.tcl``).
-
-Logic. The nets below are those of release 1.4's routed top. A register's
-``QN`` net holds its complement, since the scan flip-flop has no ``Q``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - change
-     - gates
-   * - ``ERRORS`` clear by field
-     - The clear (a write to ``0x0C``) exists once, as its complement on ``net26404``. It reaches the counters through the AND2 ``_23194_`` (out of reset and no clear, on ``_10833_``), its buffer ``load_slew31688`` (on ``net31662``, with loads in both counters), the inverter ``_23211_`` and the OAI22 of each counter's bit 0. Revision 2 forms the dropped-write clear's complement as OR2 (``net26404``, write data bit 0's ``QN``) and the zero-read clear as NOR2 (``net26404``, bit 16's ``QN``) with an inverter. ``_23194_``, ``_23211_`` and the dropped-write counter's OAI22 take the first; the zero-read counter's OAI22 takes the second, and a spare AND2 of the core reset's and the zero-read clear's complements feeds ``load_slew31688``, whose seven dropped-write loads move to ``_10833_``.
-   * - ``ID`` bit 0
-     - The AND5 ``_22866_`` that gives the read value's complement takes its input E from its input D (``_10502_``) in place of the ID address term (``_10504_``), so bit 0 of ``ID`` reads 0. No spare is used.
-   * - ``ID`` bit 1
-     - A spare AO22 ORs ``(address == 0x00) && !write`` (``_10503_``, ``net6111``) into the read value (``_10537_``) ahead of the read data register's AO32 ``_22899_``.
-   * - ``IDCODE``
-     - Two NAND2 and a NOR2 decode Capture-DR with ``IDCODE`` selected (``net11533``, ``_14634_``, and the complements of instruction bits 3 and 2), and an inverter gives its complement. An AND2 with the complement forces ``data_shift[28]`` to 0 in that state, and an OR2 forces ``data_shift[29]`` to 1; every other state and instruction loads what release 1.4 loads.
-
-The mapped netlist was proved equal to the patched RTL (the equivalence
-checker, scan held off), and release 1.4's netlist was seen to differ from
-it.
-
-Spares. Eleven spares of three clusters are used, the nearest that hold
-the gates; the tie cells of those clusters lose the inputs that now carry
-logic. Reach is from the spare to the register at the end of its worst
-path, in Manhattan distance (run 30).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 26 16 16 16
-
-   * - spare
-     - function
-     - cluster used / left
-     - reach um
-     - output wire um
-   * - ``spare_c05_or2x2_0``
-     - dropped-write clear, complement
-     - 5: 4 / 15
-     - 14.3
-     - 8.1
-   * - ``spare_c05_nor2x1_0``
-     - zero-read clear
-     - 5
-     - 6.2
-     - 6.2
-   * - ``spare_c05_invx1_0``
-     - zero-read clear, complement
-     - 5
-     - 6.2
-     - 7.4
-   * - ``spare_c05_and2x2_0``
-     - out of reset and no zero-read clear
-     - 5
-     - 5.7
-     - 10.6
-   * - ``spare_c08_ao22x1_0``
-     - ``ID`` bit 1
-     - 8: 1 / 18
-     - 11.2
-     - 10.1
-   * - ``spare_c04_nand2x1_0``, ``_1``
-     - Capture-DR with ``IDCODE``, first level
-     - 4: 6 / 13
-     - 18.1, 11.1
-     - 0.1, 1.1
-   * - ``spare_c04_nor2x1_0``, ``spare_c04_invx1_0``
-     - Capture-DR with ``IDCODE`` and its complement
-     - 4
-     - 17.8, 11.2
-     - 1.3, 0.5
-   * - ``spare_c04_and2x2_0``, ``spare_c04_or2x2_0``
-     - ``data_shift[28]`` and ``[29]`` in Capture-DR
-     - 4
-     - 11.1, 18.5
-     - 12.1, 17.9
-
-Every spare's output reaches its register within the 20 um that the
-clusters were placed for, and the AO22's within its 17 um. The inputs come
-farther: the write data bits' complements run from their registers at the
-east of the register port to cluster 5, and the TAP's instruction and state
-decode from the west of the TAP to cluster 4, so those wires grow as below
-(change list of the hand-off). The reach model counts the detour both ways,
-so these paths take more than the tenth of the cycle that it allows for, and
-their slack is read from the timing table, not from the model.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - net
-     - cluster
-     - wire before, um
-     - wire after, um
-   * - ``_00261_`` (write data bit 0)
-     - 5
-     - 7.2
-     - 44.3
-   * - ``_00277_`` (write data bit 16)
-     - 5
-     - 2.3
-     - 48.4
-   * - ``net10435`` (core reset)
-     - 5
-     - 21.0
-     - 27.8
-   * - ``_10503_`` (address 0)
-     - 8
-     - 4.1
-     - 16.0
-   * - ``net11533``, ``_14634_``
-     - 4
-     - 15.9, 0.5
-     - 37.8, 26.9
-   * - ``_04047_``, ``_04046_``
-     - 4
-     - 0.5, 1.3
-     - 28.0, 27.7
-
-Timing. Each new path's worst slack and the spare's own delay on it, in the
-functional mode on sign-off's parasitics, from the flow's timer session
-(``make eco-paths-las_top_rev2``, ps, run 30). The counters and
-the read data register are on ``core_clk`` (943 ps), the TAP on
-``jtag_tck`` (10 ns).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - spare
-     - SS setup slack
-     - SS delay
-     - FF hold slack
-     - FF delay
-   * - ``spare_c05_or2x2_0``
-     - 165.1
-     - 49.9
-     - 95.5
-     - 31.1
-   * - ``spare_c05_nor2x1_0``
-     - 97.7
-     - 34.5
-     - 86.1
-     - 24.6
-   * - ``spare_c05_invx1_0``
-     - 97.7
-     - 46.8
-     - 102.2
-     - 14.1
-   * - ``spare_c05_and2x2_0``
-     - 76.4
-     - 48.0
-     - 122.5
-     - 18.7
-   * - ``spare_c08_ao22x1_0``
-     - 111.9
-     - 55.3
-     - 82.9
-     - 20.9
-   * - TAP spares (six)
-     - 409.1 or more
-     - 17.3 to 58.5
-     - 76.4 or more
-     - 4.9 to 22.6
-
-The worst new path is the core reset's into the zero-read counter
-(``core_reset_done`` through ``net10435``, the spare AND2 and
-``load_slew31688`` to ``zero_read_count[9]``): it keeps 76.4 ps, against
-140.2 ps through ``_23194_`` in release 1.4, because the spare sits 5 um off
-the old path and the reset now passes one more buffer. Sign-off's own
-endpoint slacks give 143.3 and 79.3 ps for the same class (the comparison by
-class in the run record). The clear's path through the NOR2, inverter and
-AND2 keeps 97.7 ps. The top's worst setup slack (+35.2 ps) and hold slack
-(+13.0 ps) lie elsewhere. Nets that gained a load also slowed their other
-loads, by up to 70.7 ps on ``net6111`` (``!write``), whose worst path keeps
-more than 235 ps. Every new path is also timed in the capture mode (10 ns shift
-clocks), where the changed logic is the functional path into a scan
-flip-flop's data pin. The scan path (``SI``) of every changed register is
-untouched, and the TAP's registers are on no chain.
-
-Reset. The counters' reset stays synchronous: the spare AND2 takes the
-core reset's buffered complement (``net10435``), so a reset still clears
-both counters whatever the write data. The TAP's registers keep their
-asynchronous reset, and the forced bits act only in Capture-DR.
-
-Masks. The touched nets are routed on M2 to M4 with every other net held as
-it is. They lose their release 1.4 wires on M1 to M5 and their vias up to
-V4, since ``net26404`` ran on M5. The masks that change are M2 to M5 and V1
-to V4. M1 gains the pads of the new V1 vias, which lie inside the cells'
-pins, so its drawn shapes change and its merged geometry does not (the
-change list of the hand-off compares both). V5 to V8, M6 to M9 and every
-base layer stay as in release 1.4, and the revision's sign-off holds them
-(``[frozen]``). No cell is added, removed, moved or resized, and no fill
-changes.
-
-Nets. 32 nets are rerouted: 21 of release 1.4 (the nets whose pins change,
-the three clusters' tie nets among them) and 11 new ones named
-``rev2_*``. Logic that the change leaves unused stays in place; every gate
-of release 1.4 still drives a load.
-
-The routing session removes each touched net's wires whole and routes it
-again, so ``net26404`` loses its one M5 segment (1.7 um, with two V4 vias)
-although its trunk ends 5 um from cluster 5, and the unchanged parts of
-``net10435``, ``net6111``, ``net11533`` and ``net31662`` are routed anew.
-Keeping a touched net's trunk and cutting only its stubs would leave M5 and
-V4 as they are (seven masks in place of nine). The session has no such
-partial route, so this is left open for the next revision.
-
-Checks. Sign-off's frozen table holds the layers from V5 up (V9 is empty),
-the placement, base layers, ports, pins and the clock tree's cells, places
-and sinks; it does not hold the wires of untouched nets on M1 to M5, the
-clock tree's wires or the GDS. The change list is also a check of the
-project's own (``check-changes-las_top_rev2``): the DEFs and the GDS of
-release 1.4 and the revision may differ only in the touched nets' wires, so
-no cell, port, supply shape or other net may change. It was seen to fail on
-a copy of the revision's DEF with one held net's wire lengthened.
+The top's register functions are those that release 1.5 shipped as
+revision 2 of the top (interface manual, section "Register port"):
+``ERRORS`` is cleared by field (write one to clear, data bit 0 for
+``[15:0]`` and bit 16 for ``[31:16]``), ``ID`` reads ``0x4C415302`` and
+``IDCODE`` is ``0x24C41001``. In release 1.5 that revision was a
+metal-only change of release 1.4's routed top, made with the spare cells.
+Release 1.6 lays out the top anew from the RTL on the same floorplan, with
+its spare cells placed and tied off as *Spare cells* describes, and the
+partition is unchanged. The patches and scripts of the
+metal-only change are kept in ``eco/las_top_rev2/`` and are not part of
+the build.
 
 Power grid and IR drop
 ----------------------
@@ -990,7 +791,10 @@ the shift phases and ``jtag_tck``; hold uncertainty is 8 ps. OCV derates
 are 5% early and late on cells and nets, and 10% on the SRAMs, which have a
 typical view only. The read port leaves 943 - 613 = 330 ps inside the block
 on each side and the write port 518 ps, so every port path is registered
-next to its pins. Port drivers are BUFx2_ASAP7_75t_R and loads 10 fF.
+next to its pins, but one: while memory test is selected, ``reg_ready``
+falls in the cycle in which a write to ``COMMAND`` is offered, a path from
+``reg_valid``, ``reg_write`` and ``reg_addr`` within the register port's
+2.0 ns input and output budgets. Port drivers are BUFx2_ASAP7_75t_R and loads 10 fF.
 
 The partition's port budgets are derived from the top's paths in the
 constraints (``constraints/las_part_func.sdc``).
@@ -998,15 +802,15 @@ constraints (``constraints/las_part_func.sdc``).
 Clock reference. A budget counts from the mean clock arrival at the
 registers of the level whose ports it covers: the cycle of the interface
 manual is that of the registers that hold the ports. At the top every port
-is registered next to its pins by the top's own registers, and no register
-of a partition sees a top port, so the top's budgets count from the mean
-over the top's registers alone. The top's own timing takes that mean, since
-the partitions are timing views without registers there; flat timing loads
-the partitions' registers too and takes the same mean over the top's
-registers only (``port_clock`` in the top's constraints). Taken over both
-levels' registers, the mean lay 49 ps before the top's in shift mode at FF,
-and flat timing reported a hold miss at ``rd_vertex_a[4]`` that the top
-does not have.
+but ``reg_ready`` (above) is registered next to its pins by the top's own
+registers, and no register of a partition sees a top port, so the top's
+budgets count from the mean over the top's registers alone. The top's own
+timing takes that mean, since the partitions are timing views without
+registers there; flat timing loads the partitions' registers too and takes
+the same mean over the top's registers only (``port_clock`` in the top's
+constraints). Taken over both levels' registers, the mean lay 49 ps before
+the top's in shift mode at FF, and flat timing reported a hold miss at
+``rd_vertex_a[4]`` that the top does not have.
 
 Scan ports outside shift mode. In the functional and memory-test modes the
 scan ports carry nothing that is captured: ``scan_en`` is 0, so no flop
