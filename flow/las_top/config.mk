@@ -65,16 +65,17 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/las_top/place_guides.tcl
 
 # spare cells for metal-only fixes, in clusters fixed after global placement;
 # the sites are generated from this level's global placement by
-#   python3 scripts/spare_sites.py las_top build/las_top/steps/3_3_place_gp.def --radius 20 --width 2.7
+#   python3 scripts/spare_sites.py las_top build/las_top/steps/3_3_place_gp.def --radius 19 --width 2.7
+# (at a radius of 20 um two sites fell 1.08 um apart)
 export LAS_SPARE_MIX = SDFHx1_ASAP7_75t_R:2 DFFASRHQNx1_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
   AND2x2_ASAP7_75t_R:1 OR2x2_ASAP7_75t_R:1 XNOR2x1_ASAP7_75t_R:1 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 \
   BUFx4f_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
   TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
 export LAS_SPARE_WIDTH = 2.70
 export LAS_SPARE_ROWS = 4
-export LAS_SPARE_SITES = 18.09 93.15 33.21 96.39 163.35 114.75 163.89 75.87 165.51 83.43 168.21 100.71 \
-  174.69 106.11 188.19 100.71 193.59 96.39 203.31 79.11 211.95 112.59 225.45 95.31 231.39 90.99 256.77 84.51 \
-  275.67 97.47 279.99 67.23 304.83 86.67
+export LAS_SPARE_SITES = 10.53 67.23 11.07 96.39 17.01 95.31 46.17 89.91 132.03 96.39 145.53 72.63 \
+  146.07 67.23 154.71 109.35 162.81 93.15 173.07 107.19 179.01 78.03 181.17 113.67 198.99 107.19 199.53 94.23 \
+  207.09 98.55 220.59 78.03 244.35 85.59 272.43 96.39 300.51 107.19 310.77 79.11
 export LAS_SPARE_REACH = 24
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
 
