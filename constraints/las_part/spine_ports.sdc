@@ -1,6 +1,6 @@
 # The top's worst paths into and out of a partition take about 350 ps at SS with 5%
 # derate: the west-end register, the 4:1 lane steering and up to 330 um of buffered
-# spine (a page-table read with its 10% derate and 150 um of spine takes 320 ps), and
+# spine (the read page leaves a register of the read pipeline, so it takes less), and
 # 330 um of spine, the credit counter and the setup of the top's register. Inside, a
 # beat's entry logic (bank start, lane offset, pending bits) takes about 280 ps from
 # the pin, and an output register about 115 ps to its pin. Inputs at 550 ps and outputs
