@@ -38,15 +38,17 @@ unit-benches:
 # checks run on every landing
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci-model ci-function ci-flow ci-early check-placed-las_part check-placed-las_top
+.PHONY: ci-model ci-units ci-function ci-flow ci-early check-placed-las_part check-placed-las_top
 
 test: ci
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-units ci-function ci-flow ci-early
 	@echo "ci: all checks passed"
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-units: unit-benches
 
 # lock, design, bench, coverage and mutants of each level, each in its own folder
 ci-function:

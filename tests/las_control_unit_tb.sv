@@ -18,6 +18,9 @@ module las_control_unit_tb;
   localparam logic [7:0] SELECT_ADDRESS     = 8'h20;
   localparam logic [7:0] COMPLETION_ADDRESS = 8'h24;
 
+  localparam logic [31:0] ID_VALUE = 32'h4C41_5302;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24C4_1001;
+
   localparam logic [2:0] OK         = 3'd0;
   localparam logic [2:0] NO_HANDLE  = 3'd1;
   localparam logic [2:0] NO_PAGE    = 3'd2;
@@ -103,6 +106,10 @@ module las_control_unit_tb;
   logic [2:0]  clear_page;
   logic [5:0]  completion_select;
   logic [7:0]  completion_mask;
+  logic        sb_launch_valid;
+  logic        sb_launch_ready;
+  logic [5:0]  sb_launch_handle;
+  logic [5:0]  sb_launch_tag;
   logic        launch_valid;
   logic [5:0]  launch_handle;
   logic [5:0]  launch_tag;
@@ -240,10 +247,25 @@ module las_control_unit_tb;
     .completion_select(completion_select),
     .completion_mask(completion_mask),
     .block(port_block),
-    .launch_valid(launch_valid),
-    .launch_ready(launch_ready),
-    .launch_handle(launch_handle),
-    .launch_tag(launch_tag)
+    .launch_valid(sb_launch_valid),
+    .launch_ready(sb_launch_ready),
+    .launch_taken(launch_valid && launch_ready),
+    .launch_handle(sb_launch_handle),
+    .launch_tag(sb_launch_tag)
+  );
+
+  // launch port as the top has it, so that SCOREBOARD counts the buffer's entries
+  las_launch_buffer u_launch_buffer (
+    .clk(clk_core),
+    .rst_n(core_rst_n_int),
+    .in_valid(sb_launch_valid),
+    .in_ready(sb_launch_ready),
+    .in_handle(sb_launch_handle),
+    .in_tag(sb_launch_tag),
+    .out_valid(launch_valid),
+    .out_ready(launch_ready),
+    .out_handle(launch_handle),
+    .out_tag(launch_tag)
   );
 
   las_tap u_tap (
@@ -407,6 +429,101 @@ module las_control_unit_tb;
       launch_log[launch_count % 64] <= {launch_handle, launch_tag};
       launch_count <= launch_count + 1;
     end
+  end
+
+  // memory-test scheduler with skewed control (test sched_skew): a second scheduler on
+  // the bench's core clock, with its own reset, whose three control bits ({all, run,
+  // select}) the bench drives directly on falling edges, so that one bit reaches the
+  // scheduler's synchronizers one sampling edge before another
+  logic        skew_rst_n = 1'b0;
+  logic [2:0]  skew_control = '0;
+  logic        skew_bist_select;
+  logic [3:0]  skew_part_start;
+  logic        skew_top_start;
+  logic [35:0] skew_status;
+
+  // engine stand-ins, 0 to 3 the partitions and 4 the top macros: done stays high for
+  // SKEW_DONE_LAG cycles after a start is seen (left from the previous run), then falls,
+  // and rises again skew_busy cycles later. They are not reset between cases, so every
+  // run after the first starts on engines whose done is still high.
+  localparam int SKEW_DONE_LAG = 2;
+  int          skew_busy [5] = '{30, 34, 28, 32, 24};
+  int          skew_count [5] = '{default: 0};
+  logic [4:0]  skew_engine_done = '0;
+  logic [4:0]  skew_engine_start;
+
+  assign skew_engine_start = {skew_top_start, skew_part_start};
+
+  las_mbist_sched u_sched_skew (
+    .clk(core_clk),
+    .rst_n(skew_rst_n),
+    .mbist_select(skew_control[0]),
+    .mbist_run(skew_control[1]),
+    .mbist_all(skew_control[2]),
+    .bist_select(skew_bist_select),
+    .part_bist_start(skew_part_start),
+    .part_bist_done(skew_engine_done[3:0]),
+    .part_bist_fail(32'b0),
+    .top_bist_start(skew_top_start),
+    .top_bist_done(skew_engine_done[4]),
+    .top_bist_fail(2'b0),
+    .mbist_status(skew_status)
+  );
+
+  always @(posedge core_clk) begin
+    for (int e = 0; e < 5; e++) begin
+      if (skew_engine_start[e]) begin
+        skew_count[e] <= SKEW_DONE_LAG + skew_busy[e];
+      end else if (skew_count[e] != 0) begin
+        skew_count[e] <= skew_count[e] - 1;
+        if (skew_count[e] == skew_busy[e] + 1)
+          skew_engine_done[e] <= 1'b0;
+        if (skew_count[e] == 1)
+          skew_engine_done[e] <= 1'b1;
+      end
+    end
+  end
+
+  // monitor, sampled on falling edges: skew_edge counts the rising edges so far; skew_rise
+  // holds the edge of the first rise of the synchronized select, run and all-at-once and
+  // of running (-1 before it); every start is logged with its edge
+  int          skew_edge = 0;
+  int          skew_rise [4] = '{default: -1};
+  logic [3:0]  skew_level_previous = '0;
+  int          skew_start_count = 0;
+  int          skew_start_edge [4];
+  logic [4:0]  skew_start_value [4];
+  logic [4:0]  skew_started = '0;
+  logic        skew_done_previous = 1'b0;
+
+  always @(posedge core_clk)
+    skew_edge <= skew_edge + 1;
+
+  always @(negedge core_clk) begin
+    logic [3:0] level;
+    level = {skew_status[35], u_sched_skew.all_level, u_sched_skew.run_level, skew_bist_select};
+    for (int i = 0; i < 4; i++) begin
+      if (level[i] && !skew_level_previous[i] && skew_rise[i] < 0)
+        skew_rise[i] = skew_edge;
+    end
+    skew_level_previous = level;
+    if (skew_engine_start != '0) begin
+      if (skew_start_count < 4) begin
+        skew_start_edge[skew_start_count] = skew_edge;
+        skew_start_value[skew_start_count] = skew_engine_start;
+      end
+      skew_start_count++;
+      skew_started |= skew_engine_start;
+      if (skew_engine_start == 5'b11100 && (skew_engine_done[1:0] != 2'b11 || skew_count[0] != 0 || skew_count[1] != 0))
+        fail("second group started before partitions 0 and 1 were done");
+    end
+    if (skew_status[34] && !skew_done_previous) begin
+      for (int e = 0; e < 5; e++) begin
+        if (skew_started[e] && (skew_count[e] != 0 || !skew_engine_done[e]))
+          fail($sformatf("done set while engine %0d (4 = top) was still running", e));
+      end
+    end
+    skew_done_previous = skew_status[34];
   end
 
   // register port
@@ -587,6 +704,17 @@ module las_control_unit_tb;
     value = captured[35:0];
   endtask
 
+  task automatic count_errors(input int dropped, input int zero_reads);
+    @(negedge clk_core);
+    for (int cycle = 0; cycle < dropped + zero_reads; cycle++) begin
+      write_dropped = cycle < dropped;
+      read_error = cycle >= dropped;
+      @(negedge clk_core);
+    end
+    write_dropped = 1'b0;
+    read_error = 1'b0;
+  endtask
+
   // resets
   task automatic reset_all();
     core_rst_n = 1'b0;
@@ -603,7 +731,7 @@ module las_control_unit_tb;
   task automatic test_registers();
     logic [31:0] value;
     test_name = "registers";
-    expect_register(ID_ADDRESS, 32'h4C41_5301);
+    expect_register(ID_ADDRESS, ID_VALUE);
     expect_register(STATUS_ADDRESS, 32'h0);
     expect_register(PAGES_ADDRESS, 32'h0000_00FF);
     expect_register(HANDLES_LO_ADDRESS, 32'h0);
@@ -616,19 +744,21 @@ module las_control_unit_tb;
     reg_write_word(SELECT_ADDRESS, 32'hFFFF_FFEA);
     expect_register(SELECT_ADDRESS, 32'h2A);
     reg_write_word(ID_ADDRESS, 32'h1234_5678);
-    expect_register(ID_ADDRESS, 32'h4C41_5301);
+    expect_register(ID_ADDRESS, ID_VALUE);
     reg_write_word(SELECT_ADDRESS, 32'h0);
 
-    // error counters count, saturate and clear on any write
-    @(negedge clk_core);
-    write_dropped = 1'b1;
-    core_cycles(3);
-    write_dropped = 1'b0;
-    read_error = 1'b1;
-    core_cycles(5);
-    read_error = 1'b0;
+    // error counters count, clear by field and saturate
+    count_errors(3, 5);
     expect_register(ERRORS_ADDRESS, 32'h0005_0003);
-    reg_write_word(ERRORS_ADDRESS, 32'h0);
+    reg_write_word(ERRORS_ADDRESS, 32'hFFFE_FFFE);
+    expect_register(ERRORS_ADDRESS, 32'h0005_0003);
+    reg_write_word(ERRORS_ADDRESS, 32'h0000_0001);
+    expect_register(ERRORS_ADDRESS, 32'h0005_0000);
+    count_errors(2, 0);
+    reg_write_word(ERRORS_ADDRESS, 32'h0001_0000);
+    expect_register(ERRORS_ADDRESS, 32'h0000_0002);
+    count_errors(0, 4);
+    reg_write_word(ERRORS_ADDRESS, 32'h0001_0001);
     expect_register(ERRORS_ADDRESS, 32'h0);
     @(negedge clk_core);
     write_dropped = 1'b1;
@@ -638,6 +768,28 @@ module las_control_unit_tb;
     reg_write_word(ERRORS_ADDRESS, 32'h1);
     reg_read(ERRORS_ADDRESS, value);
     expect_value("errors after clear", 64'(value), 64'h0);
+
+    // events in the clearing cycle
+    fork
+      reg_write_word(ERRORS_ADDRESS, 32'h0001_0001);
+      begin
+        int waited;
+        for (waited = 0; waited < 400; waited++) begin
+          @(negedge clk_core);
+          if (req_valid && req_write && req_addr == ERRORS_ADDRESS)
+            break;
+        end
+        if (waited == 400)
+          fail("clearing write of ERRORS not seen in the core domain");
+        write_dropped = 1'b1;
+        read_error = 1'b1;
+        @(negedge clk_core);
+        write_dropped = 1'b0;
+        read_error = 1'b0;
+      end
+    join
+    reg_read(ERRORS_ADDRESS, value);
+    expect_value("errors after an event in the clearing cycle", 64'(value), 64'h0001_0001);
   endtask
 
   task automatic test_alloc_free();
@@ -778,8 +930,9 @@ module las_control_unit_tb;
     expect_register(COMPLETION_ADDRESS, 32'h04);
 
     // wave 1 on page 2 releases the two older entries in age order
+    // the second launch leaves the buffer five cycles after the last report
     complete_page(2);
-    core_cycles(4);
+    core_cycles(5);
     expect_value("launches after wave 1", 64'(launch_count - first), 64'd4);
     expect_value("third launch", 64'(launch_log[(first + 2) % 64]), 64'({6'd1, 6'd5}));
     expect_value("fourth launch", 64'(launch_log[(first + 3) % 64]), 64'({6'd1, 6'd6}));
@@ -795,6 +948,22 @@ module las_control_unit_tb;
     expect_register(SCOREBOARD_ADDRESS, 32'd1);
     launch_ready = 1'b1;
     core_cycles(3);
+    expect_register(SCOREBOARD_ADDRESS, 32'd0);
+
+    // behind a held port, waves in the launch buffer and launch register still count
+    launch_ready = 1'b0;
+    first = launch_count;
+    for (int tag = 0; tag < 16; tag++)
+      command(enqueue_word(6'd1, 6'(tag + 48), 8'h00), OK, 6'd1, 3'd0);
+    if (!(u_launch_buffer.head_valid && u_launch_buffer.tail_valid && sb_launch_valid))
+      fail("launch buffer and launch register not both full behind the held port");
+    expect_register(SCOREBOARD_ADDRESS, 32'd16);
+    command(enqueue_word(6'd1, 6'd11, 8'h00), FULL, 6'd1, 3'd0);
+    launch_ready = 1'b1;
+    core_cycles(30);
+    expect_value("launches behind the held port", 64'(launch_count - first), 64'd16);
+    for (int tag = 0; tag < 16; tag++)
+      expect_value("launch order behind the held port", 64'(launch_log[(first + tag) % 64]), 64'({6'd1, 6'(tag + 48)}));
     expect_register(SCOREBOARD_ADDRESS, 32'd0);
 
     // retire and reopen of wave 1 clears its bit, and a consumer waits for the new wave
@@ -873,7 +1042,7 @@ module las_control_unit_tb;
       @(negedge reg_clk);
       if (reg_rdata_valid) begin
         responses++;
-        if (reg_rdata != 32'h4C41_5301)
+        if (reg_rdata != ID_VALUE)
           fail("wrong answer across a reg reset");
       end
     end
@@ -881,7 +1050,7 @@ module las_control_unit_tb;
       fail("read answered twice");
     reg_rst_n = 1'b1;
     @(posedge reg_ready);
-    expect_register(ID_ADDRESS, 32'h4C41_5301);
+    expect_register(ID_ADDRESS, ID_VALUE);
     reg_read(HANDLES_LO_ADDRESS, value);
     expect_value("handles after reg reset", 64'(value), 64'hFFFF_FFFF);
   endtask
@@ -980,13 +1149,13 @@ module las_control_unit_tb;
     jtag_tms = 1'b0;
     @(negedge jtag_tck);
     shift_dr(32, 64'h0, captured);
-    expect_value("IDCODE after reset", captured[31:0], 64'h14C4_1001);
+    expect_value("IDCODE after reset", captured[31:0], 64'(IDCODE_VALUE));
 
     // instruction capture and IDCODE through the instruction register
     shift_ir(4'b0001, instruction);
     expect_value("instruction capture", 64'(instruction), 64'h5);
     shift_dr(40, 64'hAB_CDEF_0123, captured);
-    expect_value("IDCODE then tdi", captured[39:0], 64'h23_14C4_1001);
+    expect_value("IDCODE then tdi", captured[39:0], {32'h23, IDCODE_VALUE});
 
     // bypass, for the bypass code and an unassigned one
     for (int code = 0; code < 2; code++) begin
@@ -1042,7 +1211,7 @@ module las_control_unit_tb;
       @(negedge reg_clk);
     end
     reg_valid = 1'b0;
-    expect_register(ID_ADDRESS, 32'h4C41_5301);
+    expect_register(ID_ADDRESS, ID_VALUE);
     expect_register(HANDLES_LO_ADDRESS, register_value);
 
     // default schedule: never more than 18 macros at once
@@ -1163,6 +1332,127 @@ module las_control_unit_tb;
     command(alloc_word(8'h30, 3'd0, 8'h00), OK, 6'd2, 3'd0);
   endtask
 
+  // One update of the control register from `from` to `to`, with the bits set in `late`
+  // changed one falling edge after the others, so that the scheduler's synchronizers
+  // see them one rising edge later. The schedule expected is the one written: all at
+  // once if to[2], else the default one.
+  task automatic sched_skew_case(input string name, input logic [2:0] from, input logic [2:0] to,
+                                 input logic [2:0] late);
+    int errors_before;
+    int both_seen;
+    int first_changed;
+    int waited;
+    int expected_count;
+    logic [4:0] expected [2];
+    string starts;
+    string schedule;
+    errors_before = errors;
+    test_name = {"sched_skew ", name};
+    if (to[2]) begin
+      schedule = "all-at-once";
+      expected_count = 1;
+      expected[0] = 5'b11111;
+    end else begin
+      schedule = "default";
+      expected_count = 2;
+      expected[0] = 5'b00011;
+      expected[1] = 5'b11100;
+    end
+
+    // reset the scheduler with the old value applied, and let the old value settle
+    @(negedge core_clk);
+    skew_rst_n = 1'b0;
+    skew_control = from;
+    repeat (4) @(negedge core_clk);
+    skew_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    if (skew_status[35:34] !== 2'b00)
+      fail($sformatf("running, done are %b before the run, expected 00", skew_status[35:34]));
+    skew_rise = '{default: -1};
+    skew_start_count = 0;
+    skew_started = '0;
+
+    // the update, over one or two falling edges
+    for (int step = 0; step < 2; step++) begin
+      @(negedge core_clk);
+      for (int i = 0; i < 3; i++) begin
+        if (from[i] != to[i] && late[i] == step[0])
+          skew_control[i] = to[i];
+      end
+    end
+
+    // the run, with a generous limit, then some quiet cycles
+    waited = 0;
+    while (!(skew_status[34] && !skew_status[35]) && waited < 600) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    repeat (20) @(negedge core_clk);
+
+    // the skew that the scheduler saw is the one intended
+    first_changed = -1;
+    for (int i = 0; i < 3; i++) begin
+      if (from[i] != to[i] && skew_rise[i] < 0)
+        fail($sformatf("synchronized control bit %0d never rose", i));
+      else if (from[i] != to[i] && late[i] == 1'b0)
+        first_changed = skew_rise[i];
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (from[i] != to[i] && late[i] && skew_rise[i] != first_changed + 1)
+        fail($sformatf("synchronized control bit %0d rose at edge %0d, not one edge after edge %0d",
+                       i, skew_rise[i], first_changed));
+    end
+
+    // running rises once select and run are both seen
+    both_seen = skew_rise[0] > skew_rise[1] ? skew_rise[0] : skew_rise[1];
+    if (skew_rise[3] < 0)
+      fail($sformatf("running never rose: the run was not started (select and run both seen at edge %0d)",
+                     both_seen));
+    else if (skew_rise[3] <= both_seen || skew_rise[3] > both_seen + 2)
+      fail($sformatf("running rose at edge %0d, expected within two edges after select and run were both seen at edge %0d",
+                     skew_rise[3], both_seen));
+
+    // the schedule written, after the guard
+    starts = "";
+    for (int s = 0; s < skew_start_count && s < 4; s++)
+      starts = {starts, $sformatf(" [edge %0d: part %b top %b]", skew_start_edge[s], skew_start_value[s][3:0],
+                                  skew_start_value[s][4])};
+    if (skew_start_count == 0)
+      starts = " none";
+    if (skew_start_count != expected_count)
+      fail($sformatf("%0d starts, expected %0d (%s schedule); starts seen:%s", skew_start_count, expected_count,
+                     schedule, starts));
+    for (int s = 0; s < expected_count && s < skew_start_count; s++) begin
+      if (skew_start_value[s] != expected[s])
+        fail($sformatf("start %0d is part %b top %b, expected part %b top %b (%s schedule)", s + 1,
+                       skew_start_value[s][3:0], skew_start_value[s][4], expected[s][3:0], expected[s][4],
+                       schedule));
+    end
+    if (skew_start_count > 0 && skew_rise[3] >= 0 && skew_start_edge[0] - skew_rise[3] < 64)
+      fail($sformatf("first start %0d edges after running rose, expected at least 64", skew_start_edge[0] - skew_rise[3]));
+
+    // the run finished
+    if (skew_status[35:34] !== 2'b01)
+      fail($sformatf("running, done are %b %0d cycles after the update, expected 01", skew_status[35:34], waited + 20));
+
+    $display("sched_skew case %s: %s; synchronized select, run, all rose at edges %0d, %0d, %0d (-1: no rise), running at %0d; starts:%s",
+             name, errors == errors_before ? "passed" : $sformatf("FAILED (%0d errors)", errors - errors_before),
+             skew_rise[0], skew_rise[1], skew_rise[2], skew_rise[3], starts);
+  endtask
+
+  task automatic test_sched_skew();
+    // 000 -> 011: default schedule, whichever of select and run arrives first
+    sched_skew_case("000->011 together", 3'b000, 3'b011, 3'b000);
+    sched_skew_case("000->011 select one edge before run", 3'b000, 3'b011, 3'b010);
+    sched_skew_case("000->011 run one edge before select (a)", 3'b000, 3'b011, 3'b001);
+    // 001 -> 111: all at once, whichever of run and all-at-once arrives first
+    sched_skew_case("001->111 together", 3'b001, 3'b111, 3'b000);
+    sched_skew_case("001->111 all-at-once one edge before run", 3'b001, 3'b111, 3'b010);
+    sched_skew_case("001->111 all-at-once one edge after run (b)", 3'b001, 3'b111, 3'b100);
+    test_name = "sched_skew";
+    skew_control = '0;
+  endtask
+
   // macros' chip enables stay off in shift
   always @(posedge clk_core) begin
     if (scan_mode && (u_alloc.u_descriptor.chip_enable || u_alloc.u_page_table.chip_enable))
@@ -1185,18 +1475,23 @@ module las_control_unit_tb;
 
     test_name = "reset";
     reset_all();
-    if (test == "all") begin
-      test_registers();
-      test_alloc_free();
-      test_open_retire();
-      test_scoreboard();
-      test_reg_reset();
-      test_core_reset();
-      test_tap();
-      test_scan_exit();
+    if (test == "sched_skew") begin
+      test_sched_skew();
+    end else begin
+      if (test == "all") begin
+        test_registers();
+        test_alloc_free();
+        test_open_retire();
+        test_scoreboard();
+        test_reg_reset();
+        test_core_reset();
+        test_tap();
+        test_scan_exit();
+        test_sched_skew();
+      end
+      tap_idle_from_reset();
+      test_memory_test(expected_fail);
     end
-    tap_idle_from_reset();
-    test_memory_test(expected_fail);
     core_cycles(10);
     if (errors == 0)
       $display("BENCH PASS");

@@ -15,6 +15,7 @@ module las_top_smoke_tb;
   localparam logic [7:0] ADDR_ERRORS = 8'h0C;
   localparam logic [7:0] ADDR_PAGES = 8'h10;
   localparam logic [7:0] ADDR_HANDLES_LO = 8'h14;
+  localparam logic [7:0] ADDR_SCOREBOARD = 8'h1C;
   localparam logic [7:0] ADDR_COMPLETION_SELECT = 8'h20;
   localparam logic [7:0] ADDR_COMPLETION = 8'h24;
 
@@ -443,7 +444,7 @@ module las_top_smoke_tb;
     end
     $display("smoke: reset released, ports ready at cycle %0d", cycle);
 
-    reg_expect(ADDR_ID, 32'h4C41_5301, '1, "ID");
+    reg_expect(ADDR_ID, 32'h4C41_5302, '1, "ID");
     reg_expect(ADDR_PAGES, 32'h0000_00FF, 32'h0000_FFFF, "PAGES after reset");
 
     // allocate a handle with two waves and open wave 0
@@ -475,6 +476,24 @@ module las_top_smoke_tb;
     if (launch_count != 1 || launch_handle_seen !== 6'(handle) || launch_tag_seen !== 6'd5) begin
       fail($sformatf("launch count %0d handle %0d tag %0d", launch_count, launch_handle_seen, launch_tag_seen));
     end
+    reg_expect(ADDR_SCOREBOARD, 32'h0, '1, "SCOREBOARD after the launch");
+
+    // a launch held on the port still counts
+    @(negedge core_clk);
+    rd_launch_ready = 1'b0;
+    command({4'd5, 8'd0, 8'h01, 6'd6, 6'(handle)}, 3'd0, "ENQUEUE behind a held port", status);
+    wait_core(20);
+    if (!rd_launch_valid || rd_launch_tag !== 6'd6) begin
+      fail("launch not offered while the port is held");
+    end
+    reg_expect(ADDR_SCOREBOARD, 32'h1, '1, "SCOREBOARD with the launch held");
+    @(negedge core_clk);
+    rd_launch_ready = 1'b1;
+    wait_core(4);
+    if (launch_count != 2 || launch_tag_seen !== 6'd6) begin
+      fail($sformatf("launch count %0d tag %0d after the port was released", launch_count, launch_tag_seen));
+    end
+    reg_expect(ADDR_SCOREBOARD, 32'h0, '1, "SCOREBOARD after the held launch");
 
     // directed pairs, back to back, with conflicting ones among them
     read_first = -1;
@@ -526,9 +545,14 @@ module las_top_smoke_tb;
     end
     wait_core(12);
 
+    // ERRORS clears by field
     reg_expect(ADDR_ERRORS, 32'h0002_0001, '1, "ERRORS");
-    reg_write_word(ADDR_ERRORS, 32'h0);
-    reg_expect(ADDR_ERRORS, 32'h0000_0000, '1, "ERRORS after clear");
+    reg_write_word(ADDR_ERRORS, 32'hFFFE_FFFE);
+    reg_expect(ADDR_ERRORS, 32'h0002_0001, '1, "ERRORS after a write without bits 0 and 16");
+    reg_write_word(ADDR_ERRORS, 32'h0001_0000);
+    reg_expect(ADDR_ERRORS, 32'h0000_0001, '1, "ERRORS after a write of bit 16");
+    reg_write_word(ADDR_ERRORS, 32'h0000_0001);
+    reg_expect(ADDR_ERRORS, 32'h0000_0000, '1, "ERRORS after a write of bit 0");
 
     // retire both waves and free the handle
     command({4'd4, 19'd0, 3'd0, 6'(handle)}, 3'd0, "RETIRE wave 0", status);
@@ -562,6 +586,8 @@ module las_top_smoke_tb;
     wait_core(12);
     $display("smoke: after the core reset %0d beats and %0d reads were accepted", writes_after_reset, reads_after_reset);
     reg_expect(ADDR_ERRORS, {16'(reads_after_reset), 16'(writes_after_reset)}, '1, "ERRORS after core reset");
+    reg_write_word(ADDR_ERRORS, 32'h0001_0001);
+    reg_expect(ADDR_ERRORS, 32'h0000_0000, '1, "ERRORS after a write of bits 0 and 16");
     reg_expect(ADDR_PAGES, 32'h0000_00FF, 32'h0000_FFFF, "PAGES after core reset");
     reg_expect(ADDR_HANDLES_LO, 32'h0000_0000, '1, "HANDLES_LO after core reset");
     command({4'd1, 9'd0, 8'h21, 3'd0, 8'h00}, 3'd0, "ALLOC after core reset", status);
