@@ -16,10 +16,9 @@ layout of the RTL on release 1.4's floorplan, with the spare cells for
 metal-only fixes (*ECO provision*) and the top's global placement kept out
 of the spine between the write port and the page-table macro, and its
 partition is that of release 1.4. The outlines, pins, grid and bumps are
-those of release 1.3. Figures on this page are from release 1.4's layouts
-of run 27 and their sign-off runs (run 28), which the release run (run 29)
-rebuilt from a clean checkout. None of these figures is from release
-1.6's top.
+those of release 1.3. Figures on this page are from the partition's
+layout of run 27 and its sign-off runs (run 28), and from the top's layout
+and sign-off runs of run 33, unless a run is named.
 
 Hand-off views
 --------------
@@ -221,7 +220,7 @@ The specification's limit is 3% at 1.25 times the heaviest load, which is
 bumps as ideal sources. The drop in the bumps, the package and the chip's
 grid is not in these figures and has no share of the 2.4%.
 
-.. list-table:: Static drop, run 28 (estimates)
+.. list-table:: Static drop, runs 28 (partition) and 33 (top), estimates
    :header-rows: 1
    :widths: 30 35 35
 
@@ -230,13 +229,13 @@ grid is not in these figures and has no share of the 2.4%.
      - las_top, limit 2.0%
    * - functional (both streams saturated, random data)
      - 0.290% VDD, 0.305% VSS at 56.7 mW
-     - 1.87% VDD, 1.23% VSS at 267.1 mW
+     - 1.89% VDD, 1.25% VSS at 266.1 mW
    * - shift (four phases, random fill)
      - 0.122% at 28.6 mW
-     - 0.795% VDD, 0.388% VSS at 121.9 mW
+     - 0.802% VDD, 0.388% VSS at 121.8 mW
    * - memory test (all 34 macros under March C- at once)
      - 0.309% VDD, 0.327% VSS at 55.4 mW
-     - 1.80% VDD, 0.81% VSS at 238.5 mW
+     - 1.82% VDD, 0.81% VSS at 238.6 mW
 
 The power is per partition and per copy of the top. Every load counts the
 banks twice (see "Timing and power models"), so these figures are
@@ -282,7 +281,7 @@ Clocks
 ``core_clk`` enters on the south edge and rises to the centre of the
 spine, where a balanced trunk feeds the four partitions and the port
 registers at both ends. The Liberty views carry the insertion delay, and
-the top's registers receive it about 300 ps after the port at SS (run 28).
+the top's registers receive it about 330 ps after the port at SS.
 
 The four phases must come from one 100 MHz source with rising edges
 2.5 ns apart, phase 0 first. In shift and capture a clock multiplexer in
@@ -290,7 +289,7 @@ front of each tree root selects the phase (two in the top, one in each
 partition). The constraints take the phases as ideal at the pins, so any
 skew between them at the pins must fit in the 300 ps uncertainty and the
 capture margin of the paths between the top and the partitions. The top's
-worst shift and capture setup slack was +438.5 ps at SS in run 28.
+worst shift and capture setup slack is +403.6 ps at SS.
 
 The clock multiplexers are plain AND-OR gates and are not glitch-free.
 ``scan_mode`` should therefore change only while ``core_clk``, ``reg_clk``
@@ -477,7 +476,7 @@ A tester uses the block as follows:
 #. With the phases stopped, set ``scan_mode`` and ``scan_en`` to 1.
 #. Shift on the four phases. Each chain's ``scan_in`` is driven and its
    ``scan_out`` sampled against the chain's phase. Loading the longest
-   chain takes 228 shift cycles.
+   chain takes 229 shift cycles.
 #. For a capture, stop the phases, set ``scan_en`` to 0 with ``scan_mode``
    held at 1, pulse each phase once in the same order and spacing as in
    shift, stop the phases again and set ``scan_en`` back to 1. Because
@@ -494,7 +493,7 @@ number of flops inverts from ``scan_in`` to ``scan_out``. Lockup latches do
 not invert. The chain lists give the position, instance and clock tree of
 each flop.
 
-.. list-table:: Scan chains (lengths from the scan shift check, runs 12 to 15)
+.. list-table:: Scan chains (lengths from the chain lists of runs 27 and 33)
    :header-rows: 1
    :widths: 16 12 8 30 10 24
 
@@ -504,23 +503,23 @@ each flop.
      - length
      - inverts
      - ports
-   * - 0 to 16
+   * - 0 to 2
+     - las_top
+     - 0
+     - 229 flops
+     - yes
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - 3 to 18
      - las_top
      - 0
      - 228 flops
      - no
-     - ``scan_in[16:0]``, ``scan_out[16:0]``
-   * - 17, 18
-     - las_top
-     - 0
-     - 227 flops
-     - yes
-     - ``scan_in[18:17]``, ``scan_out[18:17]``
+     - ``scan_in[18:3]``, ``scan_out[18:3]``
    * - 19
      - las_top
      - 0
-     - 227 flops: 140 of the core domain, a DLLx1 lockup latch, then 87 of the register-port domain
-     - yes
+     - 228 flops: 141 of the core domain, a DLLx1 lockup latch, then 87 of the register-port domain
+     - no
      - ``scan_in[19]``, ``scan_out[19]``
    * - 20 to 23
      - partition 0
@@ -571,8 +570,8 @@ each flop.
      - no
      - ``scan_in[67:60]``, ``scan_out[67:60]``
 
-Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 28 the
-project's scan shift check passed 484 shift cycles of random data through
+Partition ``k``'s chain ``i`` is top chain ``20 + 12 k + i``. In run 33 the
+project's scan shift check passed 485 shift cycles of random data through
 all 68 chains of the final netlist on four phases.
 
 TAP and memory test
@@ -683,9 +682,9 @@ spacing are in the specification, *Floorplan*, *Spare cells*.
      - 90, 11.9 um2
      - 2 SDFHx1, DFFHQNx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, BUFx2, AO22x1, AOI21x1, OAI21x1, TIELOx1, TIEHIx1
    * - las_top
-     - 17
+     - 20
      - 19
-     - 323, 43.1 um2
+     - 380, 50.7 um2
      - 2 SDFHx1, DFFASRHQNx1, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2, XNOR2x1, 2 INVx1, BUFx2, BUFx4f, AO22x1, AOI21x1, OAI21x1, TIELOx1, TIEHIx1
 
 All spares are RVT. A spare is named ``spare_c<cluster>_<cell>_<index>``
@@ -693,9 +692,9 @@ All spares are RVT. A spare is named ``spare_c<cluster>_<cell>_<index>``
 ``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``. The hand-off
 lists every spare with its cell, place and orientation
 (``las_part_spares.csv``, ``las_top_spares.csv``). Every register and
-clock gate of the control logic lies within 21.01 um (Manhattan) of a
-cluster's centre on the final layouts of run 27 (20.38 um in the
-partition), and the floorplan check holds them within 24 um. At SS one
+clock gate of the control logic lies within 19.68 um (Manhattan) of a
+cluster's centre on the top's final layout (run 33; 20.38 um in the
+partition, run 27), and the floorplan check holds them within 24 um. At SS one
 spare ``NAND2x1`` or ``INVx1`` at 20 um costs a path about 89 ps with the
 derate, and an ``AO22x1`` about 103 ps (specification, *Spare cells*).
 

@@ -644,16 +644,18 @@ driver a ``NAND2x1`` and the 5% late derate, one spare ``NAND2x1`` or
 ``INVx1`` costs 54 and 48 ps at 10 um, 89 and 83 ps at 20 um, and 103 and
 97 ps at 24 um, and an ``AO22x1`` 70, 103 and 116 ps. The 94 ps thus
 reach 21 um with the two-input gates and inverters and 17 um with the
-``AO22x1``. The clusters are set at 20 um from every control register
-(below), and the floorplan check holds each register within 24 um
-(``LAS_SPARE_REACH``), which leaves 4 um for legalization and repair. A
+``AO22x1``. The clusters are set at 20 um (19 um at the top) from every
+control register (below), and the floorplan check holds each register
+within 24 um (``LAS_SPARE_REACH``), which leaves 4 um (5 um) for
+legalization and repair. A
 fix farther out, or with the ``AO22x1`` beyond 17 um, needs that much more
 slack on its path or a repeater from the cluster.
 
 Clusters. The sites are a greedy cover of the control registers in the
-global placement to which the spares are added, at a radius of 20 um, so
-that legalization and repair can move a register 4 um before the reach
-is lost (``scripts/spare_sites.py``, which writes ``LAS_SPARE_SITES`` into
+global placement to which the spares are added, at a radius of 20 um in
+the partition and 19 um at the top, where 20 um put two sites 1.08 um
+apart, so that legalization and repair can move a register 4 or 5 um
+before the reach is lost (``scripts/spare_sites.py``, which writes ``LAS_SPARE_SITES`` into
 the level's configuration). The spares come after global placement, so
 that placement is the one the sites were derived from. A change ahead of
 it, such as new partition views at the top, moves the control registers,
@@ -673,11 +675,11 @@ of 2.16 um in the partition, where it must fit the bank channels, and
      - 6
      - four in the bank channels 15 to 21 um below the bank clock gates, which stand at the channels' far ends, and two in the band of logic at x = 113 and 150 um, where the arbitration and staging control sit
    * - las_top
-     - 17
-     - two at the west end (write port control), eleven at the centre between x = 163 and 232 um (allocator, scoreboard, register port, TAP, clock and memory-test control) and four towards the east end (read port control)
+     - 20
+     - four in the west half (write port control), twelve at the centre between x = 132 and 221 um (allocator, scoreboard, register port, TAP, clock and memory-test control) and four towards the east end (read port control)
 
 Area. The partition's spares take 6 x 1.98 = 11.9 um2, 0.47% of its cell
-area, and the top's 17 x 2.54 = 43.1 um2, 0.8%. Utilization counts the
+area, and the top's 20 x 2.54 = 50.7 um2, 0.99%. Utilization counts the
 spares as placed cells. The partition held 54.03% in release 1.3 (run 24),
 so the spares add 0.26 points, and with 4.6 um2 more from repair and the
 tree it came out at 54.38% (run 25). That is still 54%, so the

@@ -78,43 +78,18 @@ las_top,bench_shift_to_ns,3898
 las_top,bench_wave_pair_cycles,81
 las_top,bench_wave_read_cycles,64
 las_top,bench_wave_write_cycles,64
-las_top,cell_area_um2,5045.22
+las_top,cell_area_um2,5067.5
 las_top,core_area_um2,20188.1
 las_top,die_area_um2,63640.5
 las_top,excepted_endpoints,968
 las_top,exceptions,27
-las_top,hold_slack_ns,0.013133
+las_top,hold_slack_ns,0.014414
 las_top,max_delays_ns,4.943
 las_top,period_ns,0.943
-las_top,power_mw,267.106
-las_top,setup_slack_ns,0.034395
-las_top,synth_cells,17038
-las_top,timed_endpoints,46762
-las_top,wire_length_um,631399
-las_top-bist,power_mw,238.49
-las_top-shift,power_mw,121.923
-las_top_rev2,bench_bist_from_ns,3038
-las_top_rev2,bench_bist_to_ns,4909
-las_top_rev2,bench_read_latency_cycles,8
-las_top_rev2,bench_saturated_from_ns,1952
-las_top_rev2,bench_saturated_to_ns,4042
-las_top_rev2,bench_shift_from_ns,1408
-las_top_rev2,bench_shift_to_ns,3898
-las_top_rev2,bench_wave_pair_cycles,81
-las_top_rev2,bench_wave_read_cycles,64
-las_top_rev2,bench_wave_write_cycles,64
-las_top_rev2,cell_area_um2,5045.22
-las_top_rev2,core_area_um2,20188.1
-las_top_rev2,die_area_um2,63640.5
-las_top_rev2,excepted_endpoints,968
-las_top_rev2,exceptions,27
-las_top_rev2,hold_slack_ns,0.013002
-las_top_rev2,max_delays_ns,4.943
-las_top_rev2,period_ns,0.943
-las_top_rev2,power_mw,267.108
-las_top_rev2,setup_slack_ns,0.035151
-las_top_rev2,synth_cells,17032
-las_top_rev2,timed_endpoints,46762
-las_top_rev2,wire_length_um,631690
-las_top_rev2-bist,power_mw,238.49
-las_top_rev2-shift,power_mw,121.923
+las_top,power_mw,266.129
+las_top,setup_slack_ns,0.0296
+las_top,synth_cells,17104
+las_top,timed_endpoints,46810
+las_top,wire_length_um,602015
+las_top-bist,power_mw,238.558
+las_top-shift,power_mw,121.815

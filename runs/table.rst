@@ -363,3 +363,13 @@ and the spine macros rest on their typical-only models.
      - not read
      - 0
      - 2,482, 5,045 and 5,045
+   * - 33: top of release 1.6, mended RTL laid out anew, spare sites at 19 um, recorded, three loads, own checks
+     - ``86a37ff``
+     - las_top
+     - whole sign-off: PASS (30 checks), own checks pass
+     - +29.6
+     - 0
+     - +14.4
+     - one gcell edge over after repair
+     - 0
+     - 5,067

@@ -52,3 +52,6 @@ the next metal-only change.
    * - ``picture_eco.tcl``
      - ``flow/common/``
      - picture of the changed area
+   * - ``layout_rev2_eco.png``
+     - ``doc/``
+     - that picture, from run 30: the 32 rerouted nets over the centre of the spine
