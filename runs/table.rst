@@ -373,3 +373,13 @@ and the spine macros rest on their typical-only models.
      - one gcell edge over after repair
      - 0
      - 5,067
+   * - 34: release 1.6, make signoff from a clean checkout of ``a0a4215``, 45 minutes
+     - ``a0a4215``
+     - both
+     - make signoff with the release bars from an empty build: PASS at both levels under three loads, goals met, record met, own checks pass; make handoff passed
+     - +36.5 and +29.6
+     - 0
+     - +15.0 and +14.4
+     - not read
+     - 0
+     - 2,482 and 5,067

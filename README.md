@@ -15,10 +15,14 @@ port and register manual `doc/interface.rst`, the review table
 ![routed top of release 1.6, partitions drawn as their abstracts](doc/layout.png)
 
 The picture is the routed top of run 33 (`runs/33_las_top_mended.rst`,
-layout of commit `86a37ff`).
+layout of commit `86a37ff`), which the release run 34 rebuilt byte for
+byte from commit `a0a4215`.
 
-**Status: release 1.6 candidate at this commit, signed off in the working
-build by run 33; its release run from a clean checkout comes next.** The
+**Status: release 1.6, commit `a0a4215`, signed off by the release run 34
+(`runs/34_release.rst`).** `make signoff SIGNOFF_WHOLE_FLAGS=--release`
+from a clean checkout passed at both levels under the three loads, with
+every own check, and rebuilt run 33's layouts byte for byte; `make
+handoff` passed on the same checkout. The
 RTL holds what release 1.5 shipped as revision 2 of the top (`ERRORS`
 cleared by field, `ID` `0x4C415302`, `IDCODE` `0x24C41001`) and mends
 three faults of the top: a read now takes its page from the owner table,
@@ -61,7 +65,8 @@ models and are estimates. The partition is that of run 27 (commit
 `ea377cc`), signed off in the working build by run 28 (commit `07c2c75`)
 and rebuilt byte for byte by every release run since. The top is that of
 run 33 (commit `86a37ff`), signed off in the working build by the same
-run.
+run and rebuilt from a clean checkout by the release run 34 (commit
+`a0a4215`).
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
